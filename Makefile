@@ -72,7 +72,7 @@ clean:
 # ============================================================================
 # Clock tree, routing and views
 # ============================================================================
-.PHONY: cts global-route route finish gds views check-clock-tree check-clock-latency \
+.PHONY: cts global-route route finish eco gds views check-clock-tree check-clock-latency \
         check-clock-slew check-trunk-width check-clock-tree-cases
 
 VIEWS        := $(CURDIR)/build/views
@@ -95,23 +95,54 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-gds: finish
+gds: eco
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# flow/eco.tcl reads the base variant's final database and SPEF, repairs
+# against them and reroutes the changed nets into the eco variant, where the
+# flow's final report extracts again and streams the GDS. The eco variant's
+# results are the hand-off.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
+
+# Sign-off scales the kit's nominal extraction by 1.12 at the slow corner
+# and 0.88 at the fast one; the repair reads the flow's SPEF scaled so
+ECO_CAP_SCALE = slow:1.12 fast:0.88
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# Redone when the base database or the repair changes
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/scale_spef.py
+	mkdir -p $(ECO_RESULTS)
+	for pair in $(ECO_CAP_SCALE); do \
+	  python3 flow/scale_spef.py $(RESULTS)/6_final.spef $${pair#*:} $(ECO_RESULTS)/6_0_$${pair%%:*}.spef || exit 1; \
+	done
+	ECO_BASE_DIR=$(RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	rm -f $(ECO_RESULTS)/6_final.gds
+	$(ECO_ORFS) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output times
-views: finish
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
+	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/stch.lef        $(VIEWS)/stch.lef
-	cp $(RESULTS)/6_final.gds     $(VIEWS)/stch.gds
-	cp $(RESULTS)/6_final.v       $(VIEWS)/stch.v
-	cp $(RESULTS)/6_final.spef    $(VIEWS)/stch.spef
+	cp $(ECO_RESULTS)/stch.lef        $(VIEWS)/stch.lef
+	cp $(ECO_RESULTS)/6_final.gds     $(VIEWS)/stch.gds
+	cp $(ECO_RESULTS)/6_final.v       $(VIEWS)/stch.v
+	cp $(ECO_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
 	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
 
@@ -121,8 +152,8 @@ views: finish
 # Insertion delay, skew and SRAM advance, and clock slew, at every corner and
 # mode; trunk width once. They read the routed database with the SPEF of the
 # final report, or extract their own when there is none.
-CLOCK_ODB  ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
+CLOCK_ODB  ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(wildcard $(ECO_RESULTS)/6_final.spef)
 CLOCK_RUN   = FLOW_HOME=$(FLOW_HOME) CLOCK_CHECK_ODB=$(CLOCK_ODB) CLOCK_CHECK_SPEF=$(CLOCK_SPEF) \
               openroad -exit -no_init -threads $(NUM_CORES)
 

@@ -24,6 +24,16 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 export HOLD_SLACK_MARGIN ?= 0.1
 
 # ----------------------------------------------------------------------------
+# Electrical repair margins
+# ----------------------------------------------------------------------------
+# On run 6, nets of over 50 fF carried 20% more wire capacitance in the
+# extraction than in the global-route estimate, and sign-off's slow corner
+# adds 12% to the nominal extraction. Every repair_design of the flow keeps
+# this much below the slew and capacitance limits.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl

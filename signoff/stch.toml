@@ -5,13 +5,20 @@
 include = "signoff/stch.limits.toml"
 design  = "design.json"
 
+# The flow's work folder and the variant whose final database is judged:
+# eco, the repair on the routed database, or base, the flow's own result.
+# Another run is judged with -D work=FOLDER -D variant=NAME
+[vars]
+work    = "build/flow"
+variant = "eco"
+
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/ihp-sg13g2/stch/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/stch/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/stch/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/stch/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/stch/$variant/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/stch/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Memories
@@ -108,6 +115,46 @@ stage  = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Inputs that the interface specification leaves unread (local input word)
+# ----------------------------------------------------------------------------
+# Bits 29:19 of every local slot are reserved and ignored
+[[allow]]
+what   = "unread_input"
+names  = [
+          "local_data[19]", "local_data[20]", "local_data[21]", "local_data[22]", "local_data[23]",
+          "local_data[24]", "local_data[25]", "local_data[26]", "local_data[27]", "local_data[28]",
+          "local_data[29]", "local_data[51]", "local_data[52]", "local_data[53]", "local_data[54]",
+          "local_data[55]", "local_data[56]", "local_data[57]", "local_data[58]", "local_data[59]",
+          "local_data[60]", "local_data[61]", "local_data[83]", "local_data[84]", "local_data[85]",
+          "local_data[86]", "local_data[87]", "local_data[88]", "local_data[89]", "local_data[90]",
+          "local_data[91]", "local_data[92]", "local_data[93]", "local_data[115]",
+          "local_data[116]", "local_data[117]", "local_data[118]", "local_data[119]",
+          "local_data[120]", "local_data[121]", "local_data[122]", "local_data[123]",
+          "local_data[124]", "local_data[125]", "local_data[147]", "local_data[148]",
+          "local_data[149]", "local_data[150]", "local_data[151]", "local_data[152]",
+          "local_data[153]", "local_data[154]", "local_data[155]", "local_data[156]",
+          "local_data[157]", "local_data[179]", "local_data[180]", "local_data[181]",
+          "local_data[182]", "local_data[183]", "local_data[184]", "local_data[185]",
+          "local_data[186]", "local_data[187]", "local_data[188]", "local_data[189]",
+          "local_data[211]", "local_data[212]", "local_data[213]", "local_data[214]",
+          "local_data[215]", "local_data[216]", "local_data[217]", "local_data[218]",
+          "local_data[219]", "local_data[220]", "local_data[221]", "local_data[243]",
+          "local_data[244]", "local_data[245]", "local_data[246]", "local_data[247]",
+          "local_data[248]", "local_data[249]", "local_data[250]", "local_data[251]",
+          "local_data[252]", "local_data[253]"]
+reason = "reserved bits 29:19 of each local slot, ignored by the interface specification (local input word)"
+
+# Only slot 0 carries the record's tag; the tags of slots 1 to 7 are ignored
+[[allow]]
+what   = "unread_input"
+names  = [
+          "local_data[62]", "local_data[63]", "local_data[94]", "local_data[95]",
+          "local_data[126]", "local_data[127]", "local_data[158]", "local_data[159]",
+          "local_data[190]", "local_data[191]", "local_data[222]", "local_data[223]",
+          "local_data[254]", "local_data[255]"]
+reason = "tag bits 31:30 of local slots 1 to 7; the record's tag is slot 0's (interface specification, local input word)"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -126,3 +173,20 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+# ----------------------------------------------------------------------------
+# Power: the full-occupancy workload, fed only at the five taps of each rail
+# (three on the south edge, one mid-west, one mid-east; floorplan document,
+# power grid), on the TopMetal2 straps that the taps land on
+# ----------------------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+sources.VDD = [["TopMetal2",  575.78,  32.35], ["TopMetal2", 1731.78,  32.35],
+               ["TopMetal2", 2887.78,  32.35], ["TopMetal2",   31.78, 882.35],
+               ["TopMetal2", 3465.78, 882.35]]
+sources.VSS = [["TopMetal2",  592.78,  15.35], ["TopMetal2", 1748.78,  15.35],
+               ["TopMetal2", 2904.78,  15.35], ["TopMetal2",   14.78, 865.35],
+               ["TopMetal2", 3448.78, 865.35]]
