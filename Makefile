@@ -11,7 +11,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place global-place ir-floorplan check-floorplan \
-        check-floorplan-cases ir-floorplan-case clean
+        check-floorplan-cases ir-floorplan-case check-final-layout check-final-layout-case clean
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -59,6 +59,25 @@ check-floorplan-cases: global-place
 	  grep -q "$$expect" $$log || { echo "$$case: no '$$expect' in $$log"; exit 1; }; \
 	  echo "$$case: failed as expected ($$expect)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+# The floorplan, grid, TopMetal2 spacing, layer and chain checks again on
+# the hand-off database, with the final utilization ceiling
+check-final-layout:
+	CHECK_FLOORPLAN_DB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_STAGE=final \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_final_layout
+
+# Too many cells must break the ceiling
+check-final-layout-case: global-place
+	@log=$(WORK_HOME)/logs/ihp-sg13g2/stch/base/case_crowded.log; \
+	if CHECK_FLOORPLAN_STAGE=final CHECK_FLOORPLAN_CASE=$(CURDIR)/tests/cases/final_layout/crowded.tcl \
+	     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=case_crowded >/dev/null 2>&1; then \
+	  echo "crowded.tcl: checker passed a crowded layout"; exit 1; \
+	fi; \
+	grep -q "FAIL utilization" $$log || { echo "crowded.tcl: no 'FAIL utilization' in $$log"; exit 1; }; \
+	echo "crowded.tcl: failed as expected (FAIL utilization)"
 
 # ----------------------------------------------------------------------------
 # Generated files
@@ -239,9 +258,47 @@ layout-image: place
 ci: bench mutants check-scan-case global-place early check-floorplan check-floorplan-cases check-scan ir-floorplan ir-floorplan-case four-state four-state-case
 	@echo "ci: every check passed"
 
-# Every stage to GDS, the views, the sign-off command and the project's checks
-signoff: finish views check-clock-tree check-clock-tree-cases
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/stch
+# ----------------------------------------------------------------------------
+# Checks of the hand-off netlist
+# ----------------------------------------------------------------------------
+.PHONY: scan-shift scan-shift-case four-state-final
+
+FINAL_CHECKS := $(CURDIR)/build/final_checks
+
+# Chains as the final database stitches them, flushed through the final netlist
+scan-shift:
+	@mkdir -p $(FINAL_CHECKS)
+	SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(FINAL_CHECKS)/scan_chains.txt \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_scan.tcl
+	FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.v \
+	  $(FINAL_CHECKS)/scan_chains.txt $(FINAL_CHECKS)/scan_shift
+
+# A chain table one flop longer than chain 3 must fail the flush
+scan-shift-case: scan-shift
+	awk '$$1 == "chain" && $$2 == 3 { $$4 = $$4 + 1 } { print }' $(FINAL_CHECKS)/scan_chains.txt \
+	  > $(FINAL_CHECKS)/scan_chains_long.txt
+	@if FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.v \
+	     $(FINAL_CHECKS)/scan_chains_long.txt $(FINAL_CHECKS)/scan_shift_case > /dev/null 2>&1; then \
+	  echo "scan_shift: a wrong chain length passed"; exit 1; \
+	fi
+	@grep -q "SCAN_SHIFT FAIL" $(FINAL_CHECKS)/scan_shift_case/scan_shift.log
+	@echo "scan_shift: failed on a wrong chain length as expected"
+
+four-state-final:
+	tests/four_state/run.sh $(ECO_RESULTS)/6_final.v
+
+# Every stage to GDS and the views, then each of the project's checks and
+# the sign-off command, all of them run even where one fails
+SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
+                 scan-shift scan-shift-case four-state-final check-supply-em check-supply-em-case
+
+signoff: views
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/stch || status=1; \
+	exit $$status
 
 # Four-state reset simulation of the synthesized netlist; without a reset
 # the same run must fail
