@@ -164,6 +164,7 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
 	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
+	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree checks

@@ -333,6 +333,13 @@ are under ``build/flow/results/ihp-sg13g2/stch/base``.
 (``3_3_place_gp.odb``) and the flow's settings to the targets below, and
 ``make check-floorplan`` runs it. It also runs the scan chain check
 (``flow/check_scan.tcl``) on the same database and takes its verdict.
+``make check-final-layout`` runs the same checks on the hand-off database,
+where the utilization must be 63% or less instead. The clock tree, the
+repair buffers, hold buffers and antenna diodes add 3 to 4 points to the
+starting 53% (56.6% on run 6). The ceiling leaves room for two more
+repairs of that size, and global routing of run 6 used only 24% of its
+capacity. ``make check-final-layout-case`` adds 0.9 mm2 of flip-flops
+(``tests/cases/final_layout/crowded.tcl``) and must fail on utilization.
 
 .. table:: Checked targets
 
@@ -340,7 +347,8 @@ are under ``build/flow/results/ihp-sg13g2/stch/base``.
    Check          Target
    ============== ==================================================================
    outline        core aspect 2.0 within 1%
-   utilization    cells and SRAMs over the core, 53% within 3 points
+   utilization    cells and SRAMs over the core, 53% within 3 points; on the
+                  final layout 63% or less
    macros         16 SRAMs, fixed, inside the core, by memory in their column
    orientation    MX, R0, MX, R0 from the north row, nothing else
    columns        outer columns flush with the core edges, channels of 200 um or more
@@ -350,9 +358,11 @@ are under ``build/flow/results/ihp-sg13g2/stch/base``.
    pins           all ports on the north edge, on Metal4, in the committed order,
                   ``core_clk`` within 5 um of the middle
    layers         MAX_ROUTING_LAYER and the database's layers up to Metal5, no
-                  signal wire above Metal5, no supply shape above TopMetal2
+                  supply shape above TopMetal2 (signal wires of the routed
+                  database are held to Metal5 by the sign-off routing check)
    grid           every supply pin on VDD or VSS, each rail connected, 150 Via4
-                  cuts a rail or more on every SRAM, TM2.bR spacing
+                  cuts a rail or more on every SRAM, TM2.bR spacing between
+                  every pair of TopMetal2 shapes, in both directions
    taps           five a rail on TopMetal2, each on 9.4 um TopMetal2 and 10 um
                   TopMetal1 with 15 TopVia2 cuts or more
    scan           the scan chain check passes

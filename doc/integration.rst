@@ -18,9 +18,8 @@ in the Wimble-STCH floorplan and power grid description.
 2. Views
 ========
 
-The hand-off views are built by ``make views`` into ``build/views/``, as
-listed below. None of them is built yet, because the block has not been
-routed.
+The hand-off views are built by ``make views`` into ``build/views/`` from
+the final database of the repair stage (``make eco``), as listed below.
 
 .. table:: Hand-off views
 
@@ -101,3 +100,26 @@ specification's 2% is the block's, and the chip's drop adds to it.
 synchronizers. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``ring_clk``. The memory BIST is started over the register ring and reports a
 pass and fail map for all 16 SRAMs.
+
+7. RTL freeze
+=============
+
+The RTL is frozen at commit ``d876bab``, the RTL behind every result of the
+flow, and the north-edge pin order of ``flow/pin_order.txt`` is frozen with
+it. A later change of either needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``. The synthesized netlist at the
+freeze is given below.
+
+.. table:: Synthesized netlist at the RTL freeze
+
+   ================================ =============================================
+   Item                             Value
+   ================================ =============================================
+   cells                            33,031, of them 16 SRAMs
+   cells without buffers            30,523 (sign-off size check)
+   flip-flops                       9,323, swapped for scan flip-flops at the floorplan
+   clock gates                      36
+   area                             3.068 mm2, of which 2.410 mm2 of SRAM and
+                                    0.658 mm2 of standard cells before scan
+   ports                            1,342 port bits, 24 ports
+   ================================ =============================================
