@@ -288,10 +288,44 @@ scan-shift-case: scan-shift
 four-state-final:
 	tests/four_state/run.sh $(ECO_RESULTS)/6_final.v
 
+# ----------------------------------------------------------------------------
+# Supply electromigration
+# ----------------------------------------------------------------------------
+.PHONY: check-supply-em check-supply-em-case
+
+# The hand-off database and SPEF, with the per-instance power of the
+# full-occupancy workload from the sign-off run's power check
+SUPPLY_EM_DB    ?= $(ECO_RESULTS)/6_final.odb
+SUPPLY_EM_SPEF  ?= $(SUPPLY_EM_DB:.odb=.spef)
+SUPPLY_EM_POWER ?= $(CURDIR)/$(SIGNOFF_DIR)/stch/power/instances.tsv
+SUPPLY_EM_LOGS   = $(CURDIR)/build/em/logs/ihp-sg13g2/stch/base
+SUPPLY_EM_RUN    = SUPPLY_EM_DB=$(SUPPLY_EM_DB) SUPPLY_EM_SPEF=$(SUPPLY_EM_SPEF) SUPPLY_EM_POWER=$(SUPPLY_EM_POWER) \
+                   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                   WORK_HOME=$(CURDIR)/build/em NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/checks/supply_em.tcl
+
+check-supply-em:
+	$(SUPPLY_EM_RUN) RUN_LOG_NAME_STEM=supply_em
+
+# The case must make the check fail with the line that its expect line gives
+check-supply-em-case:
+	@case=tests/cases/supply_em/heavy_logic.tcl; \
+	expect=$$(sed -n 's/^# expect: //p' $$case); \
+	if SUPPLY_EM_CASE=$(CURDIR)/$$case $(SUPPLY_EM_RUN) RUN_LOG_NAME_STEM=case_heavy_logic >/dev/null 2>&1; then \
+	  echo "$$case: the check passed four times the workload power"; exit 1; \
+	fi; \
+	grep -Eq "$$expect" $(SUPPLY_EM_LOGS)/case_heavy_logic.log || { echo "$$case: no '$$expect' in the log"; exit 1; }; \
+	echo "$$case: failed as expected ($$expect)"
+
+# ----------------------------------------------------------------------------
+# Everything
+# ----------------------------------------------------------------------------
 # Every stage to GDS and the views, then each of the project's checks and
-# the sign-off command, all of them run even where one fails
+# the sign-off command, all of them run even where one fails. The
+# electromigration check follows the sign-off run, whose workload power it
+# reads.
 SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
-                 scan-shift scan-shift-case four-state-final check-supply-em check-supply-em-case
+                 scan-shift scan-shift-case four-state-final
+SIGNOFF_AFTER  = check-supply-em check-supply-em-case
 
 signoff: views
 	@status=0; \
@@ -299,6 +333,9 @@ signoff: views
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/stch || status=1; \
+	for check in $(SIGNOFF_AFTER); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Four-state reset simulation of the synthesized netlist; without a reset

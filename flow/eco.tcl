@@ -3,14 +3,14 @@
 # ============================================================================
 
 # Run through the flow's environment with FLOW_VARIANT=eco (make eco). It
-# reads the routed and filled database of the base variant with the SPEF
-# that its final report extracted, scaled for each corner as sign-off
-# scales the nominal extraction (6_0_CORNER.spef, from scale_spef.py), and
-# repairs slew, capacitance, fanout, setup
-# and hold against those parasitics, legalizes only the new and changed
-# cells, and reroutes only the nets whose pins were added, removed, moved or
-# resized. It writes 6_1_fill.odb and 6_1_fill.sdc of the eco variant, from
-# which the flow's final report and GDS steps continue.
+# reads the routed database of the base variant with the SPEF that its final
+# report extracted, scaled for each corner as sign-off scales the nominal
+# extraction (6_0_CORNER.spef, from scale_spef.py), and repairs SRAM output
+# loads, slew, capacitance, fanout, setup and hold against those parasitics.
+# Only new and changed cells are legalized. The block is then routed again
+# from global routing, because the detailed router reroutes every net of a
+# routed database anyway. It writes 6_1_fill.odb and 6_1_fill.sdc of the eco
+# variant, from which the flow's final report and GDS steps continue.
 #
 # Global-route estimates of run 6 read 20% less wire capacitance than the
 # extraction on nets of over 50 fF (0.48 against 0.58 nF in all), so the
@@ -33,17 +33,14 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Fill goes, and incremental global routing starts from the stored guides,
-# before any parasitics are read
 remove_fillers
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Global-route estimates serve the nets that the repairs change; every other
+# Placement estimates serve the nets that the repairs change; every other
 # net keeps its extracted parasitics
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/6_0_$corner.spef
 }
@@ -63,38 +60,87 @@ proc eco_report {stage} {
 eco_report before
 
 # ----------------------------------------------------------------------------
-# Snapshot of cells and connections
+# Snapshot of the cells
 # ----------------------------------------------------------------------------
-
-proc eco_snapshot {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
 }
-lassign [eco_snapshot $block] cells_before nets_before
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
 set eco_slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)]  ? $::env(ECO_SLEW_MARGIN)  : 10}]
 set eco_cap_margin   [expr {[info exists ::env(ECO_CAP_MARGIN)]   ? $::env(ECO_CAP_MARGIN)   : 10}]
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.05}]
+
+# The legalizer that places inserted buffers starts up only with a detailed
+# placement; every cell is locked for it, so that nothing moves
+set statuses {}
+foreach inst [$block getInsts] {
+  lappend statuses $inst [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+
+# SRAM outputs allow 64 fF, and the resizer leaves the nets of macro pins
+# alone. A read register more than a few tens of um from its SRAM pin
+# overloads it, so such a net gets a buffer at the pin.
+set dbu           [$block getDbUnitsPerMicron]
+set sram_master   RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_out_cap  0.051
+set sram_buffer   sg13g2_buf_4
+set sram_buffered 0
+set sram_cells [get_cells -filter "ref_name == $sram_master" *]
+foreach pin [get_pins -of_objects $sram_cells -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set load [expr {([$net wire_capacitance slow max] + [$net pin_capacitance slow max]) * 1e12}]
+  if {$load <= $sram_out_cap} {
+    continue
+  }
+  # Just outside the halo, level with the pin
+  set iterm [sta::sta_to_db_pin $pin]
+  set box   [[$iterm getInst] getBBox]
+  set pin_x 0
+  set pin_y 0
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set pin_x [expr {([$geometry xMin] + [$geometry xMax]) / 2}]
+      set pin_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+    }
+  }
+  set orient [[$iterm getInst] getOrient]
+  set x [expr {[$box xMin] + $pin_x}]
+  if {$orient eq "MX"} {
+    set y [expr {[$box yMax] - $pin_y}]
+  } else {
+    set y [expr {[$box yMin] + $pin_y}]
+  }
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - 12 * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + 12 * $dbu}]
+  }
+  insert_buffer -buffer_cell $sram_buffer -net $net -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_out_$sram_buffered -net_name sram_out_$sram_buffered
+  incr sram_buffered
+}
+utl::info FLW 854 "ECO: $sram_buffered SRAM output nets buffered at the pin"
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report repair_design
@@ -102,8 +148,23 @@ eco_report repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 eco_report repair_setup
 
+# Rerouting moves the clock and data wires around the SRAMs, which on run 6
+# took up to 0.36 ns from the hold slack at SRAM inputs (SRAM hold times are
+# near 1 ns at the slow corner). Their clock pins get that much more hold
+# uncertainty for the repair, and the constraints written out are the
+# unchanged ones.
+set sram_hold_margin [expr {[info exists ::env(ECO_SRAM_HOLD_MARGIN)] ? $::env(ECO_SRAM_HOLD_MARGIN) : 0.4}]
+set sram_clocks [get_pins -of_objects $sram_cells -filter "is_clock"]
+set_clock_uncertainty -hold $sram_hold_margin $sram_clocks
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+unset_clock_uncertainty -hold $sram_clocks
 eco_report repair_hold
+report_check_types -max_slew -max_capacitance -violators
+
+if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+  utl::info FLW 855 "ECO: repairs only, nothing routed or written"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of the new and changed cells only
@@ -126,48 +187,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Nets to reroute
-# ----------------------------------------------------------------------------
-# A net is rerouted where a pin of it was added or removed, or where a cell
-# on it is new, moved, turned or resized
-lassign [eco_snapshot $block] cells_after nets_after
-set changed_cells [dict create]
-dict for {name state} $cells_after {
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
   if {![dict exists $cells_before $name]} {
-    dict set changed_cells $name 1
+    incr changed
     continue
   }
   lassign [dict get $cells_before $name] master location orient
-  lassign $state master_now location_now orient_now
-  if {$master ne $master_now || $location ne $location_now || $orient ne $orient_now} {
-    dict set changed_cells $name 1
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr changed
   }
 }
-set rerouted 0
-dict for {name pins} $nets_after {
-  set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  if {!$dirty} {
-    foreach pin $pins {
-      if {[dict exists $changed_cells [file dirname $pin]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {!$dirty} {
+utl::info FLW 852 "ECO: $changed cells new or changed"
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set net  [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-utl::info FLW 852 "ECO: [dict size $changed_cells] cells new or changed, $rerouted nets to reroute"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+source $::env(POST_GLOBAL_ROUTE_TCL)
 
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas, fill
