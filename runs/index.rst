@@ -25,4 +25,5 @@ the SRAMs. A dash marks a figure that the run did not reach.
    4  first_grt    global route  -            -        -             stopped  -          30,541 966,206
    5  second_grt   global route  -1.26 (tree) -61.0    853 endpoints 1        -          30,541 -
    6  first_route  GDS           -1.771       -33.1    -0.244        0        0 (router) 30,541 -
+   7  first_eco    GDS, repair   -0.37        -0.42    -0.31         0        0 (router) 30,541 -
    == ============ ============= ============ ======== ============= ======== ========== ====== ===============
