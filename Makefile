@@ -4,6 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
+PYTHON_EXE ?= python3
 
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/ihp-sg13g2/stch/base
@@ -217,7 +218,7 @@ check-clock-tree-cases:
 # ============================================================================
 # Verification, sign-off and continuous integration
 # ============================================================================
-.PHONY: bench mutants check-scan check-scan-case early layout-image ci signoff
+.PHONY: bench mutants check-scan check-scan-case early layout-image layout-image-final ci signoff
 
 SIGNOFF     = signoff run signoff/stch.toml
 SIGNOFF_DIR = build/signoff
@@ -254,6 +255,11 @@ layout-image: place
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_TEXT=$(WORK_HOME)/placed.txt \
 	  openroad -exit -no_init -no_splash flow/views/layout_image.tcl
 	python3 flow/views/layout_image.py $(WORK_HOME)/placed.txt doc/stch_placed.png 5
+
+# Picture of the routed block, from the hand-off GDS
+layout-image-final:
+	$(PYTHON_EXE) flow/views/layout_gds.py $(ECO_RESULTS)/6_final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
 ci: bench mutants check-scan-case global-place early check-floorplan check-floorplan-cases check-scan ir-floorplan ir-floorplan-case four-state four-state-case

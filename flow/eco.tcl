@@ -145,6 +145,68 @@ utl::info FLW 854 "ECO: $sram_buffered SRAM output nets buffered at the pin"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report repair_design
 
+# The resizer judges the nets it changes by placement estimates, which read
+# some long routed nets as within their limits. The drivers of what the
+# extracted parasitics still show over a limit are upsized, or buffered
+# where the kit has no larger cell.
+proc eco_strengthen {stage} {
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell eq "" || [get_property $cell ref_name] eq $::sram_master} {
+      continue
+    }
+    dict set drivers [get_full_name $cell] [list $cell $driver $net]
+  }
+
+  set upsized  0
+  set buffered 0
+  dict for {name entry} $drivers {
+    lassign $entry cell driver net
+    set master [get_property $cell ref_name]
+    set larger ""
+    if {[regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [get_lib_cells -quiet */${stem}_$candidate] ne ""} {
+          set larger ${stem}_$candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      incr upsized
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_strong_${stage}_$buffered -net_name eco_strong_${stage}_$buffered
+    incr buffered
+  }
+  utl::info FLW 856 "ECO $stage: $upsized drivers upsized, $buffered buffered"
+}
+eco_strengthen design
+eco_report strengthen
+
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 eco_report repair_setup
 
@@ -159,6 +221,9 @@ set_clock_uncertainty -hold $sram_hold_margin $sram_clocks
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 unset_clock_uncertainty -hold $sram_clocks
 eco_report repair_hold
+
+eco_strengthen final
+eco_report final
 report_check_types -max_slew -max_capacitance -violators
 
 if {[info exists ::env(ECO_REPAIR_ONLY)]} {
