@@ -262,7 +262,7 @@ layout-image-final:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
-ci: bench mutants check-scan-case global-place early check-floorplan check-floorplan-cases check-scan ir-floorplan ir-floorplan-case four-state four-state-case
+ci: bench mutants check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------

@@ -289,7 +289,8 @@ before global placement. The hooks run in the order below.
    macro placement        ``floorplan.tcl``          SRAMs and halos, then ``pins.tcl``
    tapcell                ``rows.tcl``               rows cut at the halos
    power grid             ``pdn.tcl``, ``taps.tcl``  grid, then the tap pins
-   global placement       ``global_place.tcl``       scan stitching, supply pins of new cells
+   global placement       ``global_place.tcl``       SRAM read registers beside their pins, scan
+                                                     stitching, supply pins of new cells
    detailed placement     ``detail_place.tcl``       supply pins of repair buffers
    ====================== ========================== ===============================================
 
@@ -387,3 +388,39 @@ that it names, as listed below.
    ``signals_on_topmetal.tcl``  MAX_ROUTING_LAYER set to TopMetal1   layers
    ``missing_tap.tcl``          the mid-west VDD tap removed         taps
    ============================ ==================================== ============
+
+10. Repair on the routed database
+================================
+
+The flow's repairs before routing judge wires by global-route estimates,
+which on run 6 read 20% less capacitance than the extraction on nets of over
+50 fF, and sign-off times the slow corner with the nominal extraction's
+capacitance raised by 12% and the fast corner with it lowered by 12%. The
+routed block is therefore repaired once more against its own extraction,
+scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
+
+.. table:: Repair steps
+
+   ==================== =========================================================
+   Step                 Action
+   ==================== =========================================================
+   SRAM outputs         a ``buf_4`` at every SRAM output pin loaded past 51 fF,
+                        since the pins allow 64 fF and the resizer leaves them
+   slew, capacitance    ``repair_design`` with 10% margins
+   strengthen           drivers still over a limit by the extraction are upsized,
+                        or buffered where the kit has no larger cell
+   setup                ``repair_timing -setup`` with a 0.1 ns margin
+   hold                 ``repair_timing -hold`` with a 0.05 ns margin, and 0.4 ns
+                        more clock uncertainty at SRAM clock pins for this step
+                        only
+   placement            only new and changed cells are legalized
+   routing              global routing with the flow's layer settings and
+                        antenna repair, detailed routing, up to three antenna
+                        rounds, fill
+   ==================== =========================================================
+
+The detailed router reroutes every net of a routed database, so the block
+is routed again from global routing rather than incrementally. Rerouting
+moves the clock trunk's wiring. On run 7 it moved the clock arrivals by up
+to 0.24 ns and took 0.36 ns from the hold slack at an SRAM input, whose hold
+time is near 1 ns at the slow corner, which sets the SRAM hold margin.
