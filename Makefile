@@ -325,20 +325,23 @@ check-supply-em-case:
 # ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
-# Every stage to GDS and the views, then each of the project's checks and
-# the sign-off command, all of them run even where one fails. The
-# electromigration check follows the sign-off run, whose workload power it
-# reads.
+# Every stage to GDS and the views, then the sign-off command and, beside
+# it, each of the project's checks, all of them run even where one fails.
+# The electromigration check follows the sign-off run, whose workload power
+# it reads.
 SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
                  scan-shift scan-shift-case four-state-final
 SIGNOFF_AFTER  = check-supply-em check-supply-em-case
 
 signoff: views
-	@status=0; \
+	@mkdir -p $(SIGNOFF_DIR); \
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/stch > $(SIGNOFF_DIR)/stch.log 2>&1 & command=$$!; \
+	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/stch || status=1; \
+	wait $$command || status=1; \
+	cat $(SIGNOFF_DIR)/stch.log; \
 	for check in $(SIGNOFF_AFTER); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
