@@ -9,65 +9,78 @@ of up to 16 cells per cycle, after an alignment delay set over a register
 ring. It is one flat block, `stch`, in IHP SG13G2 at 120.24 MHz, with 16
 two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
-![Placed block](doc/stch_placed.png)
+![Routed block](doc/stch_routed.png)
+
+The picture is the hand-off GDS of run 8 with the TopMetal supply grid
+hidden (`make layout-image-final`).
 
 ## Status
 
-The block is **not signed off**. No full `signoff run` has been made yet: the
-design has been routed to a first GDS (run 6) with open setup and hold,
-and DRC, LVS, power and the gate-level runs are still open. The figures
-below are of the RTL of commit `d876bab`, unchanged since, and the current
-commit's bench; each flow run names the flow settings it used in its record
-in `runs/` (run 2 placed with commit `a947b48`, run 5 routed globally with
-commit `ac21b9b`).
+The block is **not signed off**. The RTL is frozen at commit `d876bab` with
+the pin order of `flow/pin_order.txt` (integration notes, RTL freeze).
+
+The figures below come from run 8, a rebuild from a clean checkout: the flow
+and the repair stage of commit `cbd080d` from synthesis to GDS, then the
+sign-off command and the project's checks with the configuration of commit
+`bd70b17`. The sign-off command ran every check except DRC (`--only` with
+all other checks), because the kit's DRC deck had not finished after 180
+minutes in the whole run on run 6's layout. Each run has a record in
+`runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% | 100.00% | bench `test=workload` through `signoff --only bench` |
-| Latency, local port to stitched port | 3D + 12 cycles | exact at D = 1, middle and 160 | bench `test=alignment` |
-| Bench, all runs | pass | 12 of 12 items | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only coverage,mutants` |
-| Line and branch coverage | 90% | 99.7%, 99.5% | `signoff --only coverage,mutants` |
-| Cells | about 32,000 planned, 64,000 ceiling | 30,541 without ABC buffers, 16 SRAMs, 9,323 flip-flops | run 2 (synthesis) |
-| Outline and utilization | 2:1, 53% | 3,470.40 x 1,735.02 um core, 53.5% at global placement | CI floorplan check |
-| Setup at slow_1p08V_125C, placed | WNS no worse than -0.42 ns for the trial netlist | -0.264 ns, TNS -3.06 ns | run 2 |
-| Setup, routed, slow | 0 | -1.771 ns, TNS -33.1 ns (open, no repair after routing yet) | run 6 |
-| Hold, routed, slow and fast | 0 | -0.244 ns and -0.075 ns at SRAM inputs (open) | run 6 |
-| Clock insertion and skew | 3.0 ns, 0.6 ns | core_clk 2.765 ns and 0.332 ns at slow, 1.418 ns and 0.351 ns at fast, on the tree with placement parasitics; routed: 2.622 / 0.418 ns slow, 1.207 / 0.179 ns fast | run 6, `make check-clock-tree` |
-| Static IR drop, workload | 1.6% a rail | 0.39% VDD, 0.40% VSS at an estimated 250 mW, five taps a rail | `make ir-floorplan`, run 2 floorplan |
-| Global-route overflow | 0 | 0 (6.36 m of wire) | run 5 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um, from the floorplan checker on the grid only | CI floorplan check |
-| Router markers, antennas | 0 | 0 and 0 | run 6 |
-| Trunk width | 2x minimum above leaves | 3,514 pin tapers at minimum width (open) | run 6 |
-| Supply electromigration, DRC, LVS | see specification | not run | |
-| Memory BIST on the final netlist | pass, 16 SRAMs | passes on RTL (`test=bist`); netlist not run | |
+| Throughput | 100% | 100.00% | sign-off bench, `test=workload` |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16 | run 8 sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 8 sign-off |
+| Line and branch coverage | 90% | 99.7%, 99.5% | run 8 sign-off |
+| Equivalence, RTL match, crossings, structure | pass | pass | run 8 sign-off |
+| Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
+| Utilization | 53% at start, 63% at most at the end | 57.1% at the final layout | `make check-final-layout`, run 8 |
+| Setup, slow corner | 0 | -0.915 ns, TNS -8.6 ns, 32 endpoints (open) | run 8 sign-off |
+| Hold, recovery, removal, all corners and modes | 0 | met | run 8 sign-off |
+| Slew and capacitance | Liberty limits | 103 slew and 54 capacitance pins over at slow (open) | run 8 sign-off |
+| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.665 / 0.449 ns slow, 1.754 / 0.296 typical, 1.250 / 0.228 fast | `make check-clock-latency`, run 8 |
+| SRAM clock advance | 0.3 ns | 0.292 ns slow | `make check-clock-latency`, run 8 |
+| Clock slew | 0.6 ns slow | 0.260 ns worst | `make check-clock-slew`, run 8 |
+| Trunk width | 2x minimum above leaves | no narrow segment, 3,521 pin tapers at minimum width (open) | `make check-trunk-width`, run 8 |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 | run 8 sign-off |
+| Power at the full-occupancy workload | | 310.3 mW at typical, 155.1 mW of it SRAM | run 8 sign-off |
+| Static IR drop, five taps a rail | 1.6% at workload power | 0.66% VDD, 0.65% VSS | run 8 sign-off |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | see the run 8 record | `make check-supply-em` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 8 |
+| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 8 |
+| Four-state reset simulation | no control output unknown | pass on the synthesized and the final netlist | `make four-state`, `make four-state-final`, run 8 |
+| DRC | 0 | not finished in 180 minutes (open) | run 6 sign-off |
 
 What is closed: the specification, interface and review documents, the
-full-size RTL, the reference model and bench, constraints for both modes,
-the flow through placement with scan chains and the power grid, and CI.
-What is open: setup and hold after the tree, detailed routing, GDS and
-every sign-off check after placement, and the
-project's own checks of electromigration, TopMetal2 spacing, the scan shift
-of the final netlist and the four-state reset simulation. Flat timing across
-a hierarchy does not apply, because the block is one flat level. RTL freeze
-has not been declared.
+full-size RTL and its freeze, the reference model and bench, constraints for
+both modes, the flow from synthesis to GDS with scan chains, clock tree,
+power grid and a repair stage on the routed database, the hand-off views,
+the project's own checks with their failing cases, and CI. What is open:
+setup at the slow corner and slew and capacitance limits after the repair
+stage's rerouting, the trunk width at pin tapers, DRC, and the sign-off
+record. Flat timing across a hierarchy does not apply, because the block is
+one flat level.
 
 ## Tools
 
 The project needs the tools installed on its build machine: the `signoff`
 command (the project's sign-off, configured in `signoff/stch.toml`),
 OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
-`read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 and the IHP
-SG13G2 kit in `$PDK_ROOT`.
+`read_slang`), Verilator, Icarus Verilog, KLayout with its Python module,
+Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, scan and floorplan IR checks and the four-state reset simulation, each with its failing case; 701 s in a clean clone at commit feb65bf, beside a detailed-routing run |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
-| `make signoff` | every stage to GDS from a clean checkout, the hand-off views, the sign-off command and the project's own checks |
+| `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
+| `make eco` | the repair on the routed database, its final report and GDS (variant eco, the hand-off) |
+| `make views` | the hand-off views in `build/views` |
+| `make signoff` | every stage to GDS from a clean checkout, the views, the sign-off command and, beside it, the project's checks (clock tree, final layout, scan shift, four-state), then supply electromigration |
 
 ## Layout of the repository
 
@@ -76,7 +89,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/`, `tests/` | testbench, reference model with its case generator, test inputs |
 | `constraints/` | SDC per mode |
-| `flow/` | ORFS configuration and the floorplan, pin, grid, scan, clock and routing scripts |
+| `flow/` | ORFS configuration, floorplan, pin, grid, scan, clock, routing and repair scripts, project checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, constraints, floorplan, verification and review |
+| `doc/` | specification, interface, constraints, floorplan, verification, review and integration |
 | `runs/` | table and records of the flow runs |
