@@ -328,6 +328,29 @@ release, whose content is correct. The Wimble-STCH interface specification,
 section 6.1, now leaves the first stitched record free, and the bench checks
 those records against the model instead.
 
+On the netlists, the sign-off command runs every bench run on the
+synthesized and on the final netlist, from three random starts and from all
+ones, which includes BIST of all 16 SRAMs on the final netlist (16 of 16 in
+run 8). The project adds two netlist runs of its own, each with a case that
+must fail.
+
+.. table:: Netlist runs of the project
+
+   ============================ ================================ ==============================
+   Run                          What it shows                    Failing case
+   ============================ ================================ ==============================
+   ``make scan-shift``          every chain of the final netlist a chain table one flop longer
+                                shifts a pattern through, with   than chain 3
+                                the chains read from the final
+                                database
+   ``make four-state``,         no control output unknown after  no reset
+   ``make four-state-final``    reset, in Icarus, on the
+                                synthesized and final netlists
+   ============================ ================================ ==============================
+
+In run 8 all 16 chains of the final netlist were flushed with 0 wrong bits,
+and the four-state run passed on both netlists.
+
 7. Limits
 =========
 
