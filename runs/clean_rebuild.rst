@@ -74,6 +74,10 @@ markers in nine passes, and three antenna rounds added diodes.
    final layout                      57.1% utilization, TM2.bR closest pair 7.00 um,
                                      16 chains, all checks pass
    scan shift of the final netlist   16 chains, pass
+   four-state reset                  pass on the final netlist
+   power, IR drop at the workload    310.3 mW (155.1 mW SRAM), 0.66% VDD, 0.65% VSS
+   supply electromigration           pass, worst 39.1% of the DC limit (Metal1 rail)
+                                     at 387.9 mW, TopMetal2 24.8%
    ================================= ==================================================
 
 3. Diagnosis

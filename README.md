@@ -46,7 +46,7 @@ minutes in the whole run on run 6's layout. Each run has a record in
 | Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 | run 8 sign-off |
 | Power at the full-occupancy workload | | 310.3 mW at typical, 155.1 mW of it SRAM | run 8 sign-off |
 | Static IR drop, five taps a rail | 1.6% at workload power | 0.66% VDD, 0.65% VSS | run 8 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | see the run 8 record | `make check-supply-em` |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 39.1% worst (Metal1 rail), TopMetal2 24.8%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 8 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 8 |
 | Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 8 |
 | Four-state reset simulation | no control output unknown | pass on the synthesized and the final netlist | `make four-state`, `make four-state-final`, run 8 |
