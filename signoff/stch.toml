@@ -5,6 +5,10 @@
 include = "signoff/stch.limits.toml"
 design  = "design.json"
 
+# The kit's DRC deck had not finished after 180 minutes at a patience of 3
+# on the 6.1 mm2 layout
+patience = 6
+
 # The flow's work folder and the variant whose final database is judged:
 # eco, the repair on the routed database, or base, the flow's own result.
 # Another run is judged with -D work=FOLDER -D variant=NAME
