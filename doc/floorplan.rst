@@ -289,8 +289,7 @@ before global placement. The hooks run in the order below.
    macro placement        ``floorplan.tcl``          SRAMs and halos, then ``pins.tcl``
    tapcell                ``rows.tcl``               rows cut at the halos
    power grid             ``pdn.tcl``, ``taps.tcl``  grid, then the tap pins
-   global placement       ``global_place.tcl``       SRAM read registers beside their pins, scan
-                                                     stitching, supply pins of new cells
+   global placement       ``global_place.tcl``       scan stitching, supply pins of new cells
    detailed placement     ``detail_place.tcl``       supply pins of repair buffers
    ====================== ========================== ===============================================
 

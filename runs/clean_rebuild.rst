@@ -95,6 +95,9 @@ clock-to-output leaves 0.8 ns for the wire and the register's setup.
 4. Fix
 ======
 
-Commit ``655f0cc`` places every SRAM read register beside its SRAM output
-pin after global placement (run 9). Keeping the base global routes of
-unchanged nets in the repair's rerouting remains to be done.
+Commit ``655f0cc`` placed every SRAM read register beside its SRAM output
+pin after global placement. Run 9 tried it and ended worse after the same
+rerouting, so it was reverted. An incremental global route in the repair,
+which would keep the routes of unchanged nets, stopped on run 8's base
+layout with ``GRT-0232`` (routing congestion too high) during hold repair.
+Keeping the routes of unchanged nets remains to be done.

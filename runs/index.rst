@@ -20,15 +20,16 @@ The DRC count is the router's; the first whole sign-off run is recorded in
 
 .. table:: Runs
 
-   == ============= ============= ============ ========== ============= ======== ========== ====== ===============
-   No Record        Stage reached WNS (ns)     TNS (ns)   Hold (ns)     Overflow DRC count  Cells  Cell area (um2)
-   == ============= ============= ============ ========== ============= ======== ========== ====== ===============
-   1  first_place   placement     -4.72        -28,471    -             -        -          30,215 855,127
-   2  second_place  placement     -0.264       -3.06      -             -        -          30,541 871,756
-   3  first_cts     clock tree    -1.32        -61.38     853 endpoints -        -          30,541 966,206
-   4  first_grt     global route  -            -          -             stopped  -          30,541 966,206
-   5  second_grt    global route  -1.26 (tree) -61.0      853 endpoints 1        -          30,541 -
-   6  first_route   GDS           -1.771       -33.1      -0.244        0        0 (router) 30,541 -
-   7  first_eco     GDS, repair   -0.37        -0.42      -0.31         0        0 (router) 30,541 -
-   8  clean_rebuild GDS, repair   -0.915 (s/o) -8.6 (s/o) met (s/o)     0        0 (router) 30,523 1,031,000
-   == ============= ============= ============ ========== ============= ======== ========== ====== ===============
+   == ============== ============= ============ =========== ============= ======== ========== ====== ===============
+   No Record         Stage reached WNS (ns)     TNS (ns)    Hold (ns)     Overflow DRC count  Cells  Cell area (um2)
+   == ============== ============= ============ =========== ============= ======== ========== ====== ===============
+   1  first_place    placement     -4.72        -28,471     -             -        -          30,215 855,127
+   2  second_place   placement     -0.264       -3.06       -             -        -          30,541 871,756
+   3  first_cts      clock tree    -1.32        -61.38      853 endpoints -        -          30,541 966,206
+   4  first_grt      global route  -            -           -             stopped  -          30,541 966,206
+   5  second_grt     global route  -1.26 (tree) -61.0       853 endpoints 1        -          30,541 -
+   6  first_route    GDS           -1.771       -33.1       -0.244        0        0 (router) 30,541 -
+   7  first_eco      GDS, repair   -0.37        -0.42       -0.31         0        0 (router) 30,541 -
+   8  clean_rebuild  GDS, repair   -0.915 (s/o) -8.6 (s/o)  met (s/o)     0        0 (router) 30,523 1,031,000
+   9  read_registers GDS, repair   -1.991 (s/o) -20.8 (s/o) met (s/o)     0        0 (router) 30,523 -
+   == ============== ============= ============ =========== ============= ======== ========== ====== ===============
