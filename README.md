@@ -22,9 +22,11 @@ the pin order of `flow/pin_order.txt` (integration notes, RTL freeze).
 The figures below come from run 8, a rebuild from a clean checkout: the flow
 and the repair stage of commit `cbd080d` from synthesis to GDS, then the
 sign-off command and the project's checks with the configuration of commit
-`bd70b17`. The sign-off command ran every check except DRC (`--only` with
-all other checks), because the kit's DRC deck had not finished after 180
-minutes in the whole run on run 6's layout. Run 9, which placed the SRAM
+`bd70b17`. `make signoff` itself ran from the clean checkout through the
+views; its checks and the sign-off command were then run target by target.
+The sign-off command ran every check except DRC (`--only` with all other
+checks), because the kit's DRC deck had not finished after 180 minutes in
+the whole run on run 6's layout. Run 9, which placed the SRAM
 read registers beside their pins, ended worse after routing and was
 reverted, so the flow of the current commit is run 8's. Each run has a
 record in `runs/`; `signoff/pending` lists what is open.
