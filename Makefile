@@ -120,12 +120,16 @@ gds: eco
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-# flow/eco.tcl reads the base variant's final database and SPEF, repairs
-# against them and reroutes the changed nets into the eco variant, where the
-# flow's final report extracts again and streams the GDS. The eco variant's
-# results are the hand-off.
-ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco
-ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
+# flow/eco.tcl reads a routed database and its SPEF, repairs against them and
+# routes the changed nets again. Round one (variant eco1) reads the base
+# variant and routes the block afresh from global routing; round two
+# (variant eco) reads round one's result and reroutes incrementally, keeping
+# every wire that the repair left alone. After each round the flow's final
+# report extracts again and streams the GDS. Variant eco is the hand-off.
+ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco1
+ECO_RESULTS  := $(WORK_HOME)/results/ihp-sg13g2/stch/eco
+ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
+ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
 
 # Sign-off scales the kit's nominal extraction by 1.12 at the slow corner
 # and 0.88 at the fast one; the repair reads the flow's SPEF scaled so
@@ -134,19 +138,29 @@ ECO_CAP_SCALE = slow:1.12 fast:0.88
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-# Redone when the base database or the repair changes
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/scale_spef.py
-	mkdir -p $(ECO_RESULTS)
+# One round: $(1) variant, $(2) its results, $(3) the results it reads,
+# $(4) ECO_INCREMENTAL
+define eco_round
+	mkdir -p $(2)
 	for pair in $(ECO_CAP_SCALE); do \
-	  python3 flow/scale_spef.py $(RESULTS)/6_final.spef $${pair#*:} $(ECO_RESULTS)/6_0_$${pair%%:*}.spef || exit 1; \
+	  python3 flow/scale_spef.py $(3)/6_final.spef $${pair#*:} $(2)/6_0_$${pair%%:*}.spef || exit 1; \
 	done
-	ECO_BASE_DIR=$(RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	rm -f $(ECO_RESULTS)/6_final.gds
-	$(ECO_ORFS) do-6_report do-gds
-	test -s $(ECO_RESULTS)/6_final.gds
+	ECO_INCREMENTAL=$(4) ECO_BASE_DIR=$(3) $(ORFS) FLOW_VARIANT=$(1) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(2)/6_1_fill.odb
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(2)/1_2_yosys.v
+	rm -f $(2)/6_final.gds
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	test -s $(2)/6_final.gds
+endef
+
+# Each round is redone when the database it reads or the repair changes
+$(ECO1_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/scale_spef.py
+	$(call eco_round,eco1,$(ECO1_RESULTS),$(RESULTS),0)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.gds
+	$(call eco_round,eco,$(ECO_RESULTS),$(ECO1_RESULTS),1)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

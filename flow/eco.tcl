@@ -12,6 +12,13 @@
 # routed database anyway. It writes 6_1_fill.odb and 6_1_fill.sdc of the eco
 # variant, from which the flow's final report and GDS steps continue.
 #
+# With ECO_INCREMENTAL=1 (the second round, which reads the first round's
+# routed result) global routing runs incrementally: the database's guides
+# are kept, only the nets whose pins changed or moved lose their wires and
+# get new guides, and the detailed router keeps every other wire. The first
+# round's fresh routing moved unchanged nets (run 8: one net went from
+# within its limit to 758 fF), which only a second, incremental round mends.
+#
 # Global-route estimates of run 6 read 20% less wire capacitance than the
 # extraction on nets of over 50 fF (0.48 against 0.58 nF in all), so the
 # repairs before routing leave slew, capacitance and setup misses on long
@@ -34,6 +41,22 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 remove_fillers
+
+set eco_incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
+if {$eco_incremental} {
+  # Layers and capacity as the flow's global route had them; the router
+  # records from here on which nets the edits touch
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets_before [$net getName] [lsort $pins]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -207,7 +230,14 @@ proc eco_strengthen {stage} {
 eco_strengthen design
 eco_report strengthen
 
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+# With the incremental router recording edits, a removed buffer makes it
+# merge the two routes, which stopped run 10 with GRT-0703: the second round
+# removes no buffer
+set setup_args {}
+if {$eco_incremental} {
+  lappend setup_args -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}$setup_args
 eco_report repair_setup
 
 # Rerouting moves the clock and data wires around the SRAMs, which on run 6
@@ -252,36 +282,65 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed 0
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
-    incr changed
+    dict set changed_cells $name 1
     continue
   }
   lassign [dict get $cells_before $name] master location orient
   if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    incr changed
+    dict set changed_cells $name 1
   }
 }
-utl::info FLW 852 "ECO: $changed cells new or changed"
+utl::info FLW 852 "ECO: [dict size $changed_cells] cells new or changed"
 
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+if {$eco_incremental} {
+  # A net loses its wires when a pin of it is on a new, moved or resized
+  # cell, or when its pins are not those it had before the repair
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    set dirty 0
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      lappend pins $inst/[[$iterm getMTerm] getName]
+      if {[dict exists $changed_cells $inst]} {
+        set dirty 1
+      }
+    }
+    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
+      set dirty 1
+    }
+    if {$dirty && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  utl::info FLW 857 "ECO: $rerouted nets lose their wires"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
 
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-source $::env(POST_GLOBAL_ROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  source $::env(POST_GLOBAL_ROUTE_TCL)
+}
 
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas, fill
