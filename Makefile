@@ -122,11 +122,13 @@ gds: eco
 # ----------------------------------------------------------------------------
 # flow/eco.tcl reads a routed database and its SPEF, repairs against them and
 # routes the changed nets again. Round one (variant eco1) reads the base
-# variant and routes the block afresh from global routing; round two
-# (variant eco) reads round one's result and reroutes incrementally, keeping
-# every wire that the repair left alone. After each round the flow's final
-# report extracts again and streams the GDS. Variant eco is the hand-off.
+# variant and routes the block afresh from global routing; rounds two
+# (variant eco2) and three (variant eco) each read the round before and
+# reroute incrementally, keeping every wire that the repair left alone.
+# After each round the flow's final report extracts again and streams the
+# GDS. Variant eco is the hand-off.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco1
+ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco2
 ECO_RESULTS  := $(WORK_HOME)/results/ihp-sg13g2/stch/eco
 ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
 ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
@@ -159,8 +161,11 @@ endef
 $(ECO1_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/scale_spef.py
 	$(call eco_round,eco1,$(ECO1_RESULTS),$(RESULTS),0)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.gds
-	$(call eco_round,eco,$(ECO_RESULTS),$(ECO1_RESULTS),1)
+$(ECO2_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.gds
+	$(call eco_round,eco2,$(ECO2_RESULTS),$(ECO1_RESULTS),1)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
+	$(call eco_round,eco,$(ECO_RESULTS),$(ECO2_RESULTS),1)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -48,6 +48,13 @@ if {$eco_incremental} {
   # records from here on which nets the edits touch
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
+  # A resized register reroutes its leaf clock net: in run 10, 16 upsized
+  # read registers moved their neighbours' clock arrivals and left hold
+  # misses of up to 0.07 ns after the repair. Registers, clock gates and
+  # SRAMs keep their size and place in these rounds.
+  set eco_fixed_cells [concat [all_registers -cells] \
+    [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]]
+  set_dont_touch $eco_fixed_cells
   set nets_before [dict create]
   foreach net [$block getNets] {
     set pins {}
@@ -369,6 +376,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 if {![design_is_routed]} {
   utl::error FLW 853 "ECO: the design has unrouted nets"
+}
+
+if {$eco_incremental} {
+  unset_dont_touch $eco_fixed_cells
 }
 
 filler_placement $::env(FILL_CELLS)
