@@ -418,8 +418,37 @@ scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
                         rounds, fill
    ==================== =========================================================
 
-The detailed router reroutes every net of a routed database, so the block
-is routed again from global routing rather than incrementally. Rerouting
-moves the clock trunk's wiring. On run 7 it moved the clock arrivals by up
-to 0.24 ns and took 0.36 ns from the hold slack at an SRAM input, whose hold
-time is near 1 ns at the slow corner, which sets the SRAM hold margin.
+The repair runs in three rounds (``make eco``). Round one (variant
+``eco1``) reads the base layout and routes the block again from global
+routing. Rerouting moves the clock trunk's wiring: on run 7 it moved clock
+arrivals by up to 0.24 ns and took 0.36 ns from the hold slack at an SRAM
+input, whose hold time is near 1 ns at the slow corner, which sets the SRAM
+hold margin. A fresh global route also moves nets that the repair did not
+touch, and on run 8 this left setup at -0.915 ns and 103 slew and 54
+capacitance misses at sign-off, where the repair's own estimate had been
+-0.352 ns and none.
+
+Rounds two (``eco2``) and three (``eco``, the hand-off) each read the round
+before with its own extraction, scaled as above. The flow's extraction so
+scaled gave run 8's sign-off figures exactly (-0.915 ns, TNS -8.59 ns,
+103 and 54 misses). These rounds differ from round one in three ways:
+
+.. table:: Later repair rounds
+
+   ==================== =========================================================
+   Step                 Difference from round one
+   ==================== =========================================================
+   resizing             no register or clock gate master is offered to the
+                        resizer, since a resized register reroutes its leaf
+                        clock net (run 10: 16 upsized read registers left hold
+                        misses of up to 0.07 ns); buffer removal is off, since
+                        the incremental router stopped on a merged route
+                        (GRT-0703)
+   global routing       incremental: the database's guides are kept, and only
+                        the nets of new, moved or resized cells, or whose pins
+                        changed, get new guides
+   detailed routing     every signal net is routed afresh along its guides;
+                        routing over the kept wires (run 10) left 327 clock
+                        nets open and 556 minimum-area shapes that the router
+                        did not report, which sign-off found
+   ==================== =========================================================

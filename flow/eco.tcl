@@ -12,12 +12,12 @@
 # routed database anyway. It writes 6_1_fill.odb and 6_1_fill.sdc of the eco
 # variant, from which the flow's final report and GDS steps continue.
 #
-# With ECO_INCREMENTAL=1 (the second round, which reads the first round's
-# routed result) global routing runs incrementally: the database's guides
-# are kept, only the nets whose pins changed or moved lose their wires and
-# get new guides, and the detailed router keeps every other wire. The first
-# round's fresh routing moved unchanged nets (run 8: one net went from
-# within its limit to 758 fF), which only a second, incremental round mends.
+# With ECO_INCREMENTAL=1 (the later rounds, each of which reads the round
+# before) global routing runs incrementally: the database's guides are
+# kept, and only the nets whose pins changed or moved get new ones. Every
+# net is then detail-routed afresh along its guides. The first round's
+# fresh global routing moved unchanged nets (run 8: one net went from
+# within its limit to 758 fF), which the later rounds mend.
 #
 # Global-route estimates of run 6 read 20% less wire capacitance than the
 # extraction on nets of over 50 fF (0.48 against 0.58 nF in all), so the
@@ -50,11 +50,12 @@ if {$eco_incremental} {
   global_route -start_incremental
   # A resized register reroutes its leaf clock net: in run 10, 16 upsized
   # read registers moved their neighbours' clock arrivals and left hold
-  # misses of up to 0.07 ns after the repair. Registers, clock gates and
-  # SRAMs keep their size and place in these rounds.
-  set eco_fixed_cells [concat [all_registers -cells] \
-    [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]]
-  set_dont_touch $eco_fixed_cells
+  # misses of up to 0.07 ns after the repair. Registers and clock gates keep
+  # their size in these rounds: no register or gate master is offered to
+  # the resizer (dont_touch instead would bar buffers at their inputs).
+  foreach pattern {sg13g2_sdf* sg13g2_df* sg13g2_dl* sg13g2_lgcp* sg13g2_slgcp*} {
+    set_dont_use [get_lib_cells -quiet */$pattern]
+  }
   set nets_before [dict create]
   foreach net [$block getNets] {
     set pins {}
@@ -219,6 +220,9 @@ proc eco_strengthen {stage} {
         }
       }
     }
+    if {$larger ne "" && [get_property [lindex [get_lib_cells */$larger] 0] dont_use]} {
+      set larger ""
+    }
     if {$larger ne ""} {
       replace_cell $cell [lindex [get_lib_cells */$larger] 0]
       incr upsized
@@ -331,8 +335,21 @@ if {$eco_incremental} {
       incr rerouted
     }
   }
-  utl::info FLW 857 "ECO: $rerouted nets lose their wires"
+  utl::info FLW 857 "ECO: $rerouted nets get new guides"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # Every other net keeps its guides but not its wires. Detailed routing
+  # over kept wires (run 10) left 327 clock nets open and 556 minimum-area
+  # shapes that the router did not report; routed afresh along the same
+  # guides, the wires follow their old paths.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 } else {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -376,10 +393,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 if {![design_is_routed]} {
   utl::error FLW 853 "ECO: the design has unrouted nets"
-}
-
-if {$eco_incremental} {
-  unset_dont_touch $eco_fixed_cells
 }
 
 filler_placement $::env(FILL_CELLS)
