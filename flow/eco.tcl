@@ -121,6 +121,63 @@ foreach {inst status} $statuses {
   $inst setPlacementStatus $status
 }
 
+# Every signal port gets a buffer of its own between it and the logic. The
+# scan ports, which the scan stitching adds after the flow buffers its
+# ports, met flops directly (16 ports in run 8's sign-off).
+set port_buffer   sg13g2_buf_2
+set port_buffered 0
+set db [ord::get_db]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set logic 0
+  foreach iterm $iterms {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|dlygate|antenna)} $master]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [$bterm getName]
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$port_buffered]
+  set inner  [odb::dbNet_create $block port_net_$port_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 858 "ECO: port $name buffered"
+  incr port_buffered
+}
+utl::info FLW 859 "ECO: $port_buffered ports buffered"
+if {$port_buffered > 0} {
+  # The database edits leave the estimator behind; the new nets get
+  # placement estimates and the others their extraction again
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/6_0_$corner.spef
+  }
+}
+
 # SRAM outputs allow 64 fF, and the resizer leaves the nets of macro pins
 # alone. A read register more than a few tens of um from its SRAM pin
 # overloads it, so such a net gets a buffer at the pin.
