@@ -403,6 +403,10 @@ scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
    ==================== =========================================================
    Step                 Action
    ==================== =========================================================
+   ports                a ``buf_2`` of its own for every signal port that meets
+                        logic directly: the scan ports, which the scan stitching
+                        adds after the flow buffers its ports (16 in run 8's
+                        sign-off)
    SRAM outputs         a ``buf_4`` at every SRAM output pin loaded past 51 fF,
                         since the pins allow 64 fF and the resizer leaves them
    slew, capacitance    ``repair_design`` with 10% margins

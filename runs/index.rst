@@ -32,4 +32,6 @@ The DRC count is the router's; the first whole sign-off run is recorded in
    7  first_eco      GDS, repair   -0.37        -0.42       -0.31         0        0 (router) 30,541 -
    8  clean_rebuild  GDS, repair   -0.915 (s/o) -8.6 (s/o)  met (s/o)     0        0 (router) 30,523 1,031,000
    9  read_registers GDS, repair   -1.991 (s/o) -20.8 (s/o) met (s/o)     0        0 (router) 30,523 -
+   10 kept_wires     GDS, repair   -0.174 (s/o) -1.41 (s/o) -0.071 (s/o)  0        0 (router) 30,523 -
+   11 repair_rounds  GDS, repair   -0.080 (s/o) -0.19 (s/o) met (s/o)     0        0 (router) 30,523 1,034,531
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============
