@@ -70,12 +70,12 @@ The table below holds every finding, its severity, the fix and its cover.
      - high
      - Back-to-back SRAM rows abutting at their top edges give about 8,300 Metal2 and NWell spacing errors.
      - Back-to-back rows keep at least 2 um, and every macro edge keeps a halo.
-     - DRC of the routed GDS: started on the layouts of runs 6 and 8, and not finished within 180 minutes on run 6 (open)
+     - DRC of the routed GDS: not finished within 180 minutes on run 6; on run 8, seven of the deck's nine parts found no marker and the front-end and latch-up parts had not finished after four hours (open)
    * - R9
      - high
      - Five taps sharing current evenly understate the mid-east and mid-west taps by up to 35%.
      - Taps sized for 75 mA (9.4 um TopMetal2, 15 TopVia2 cuts, 10 um TopMetal1).
-     - ``make check-supply-em`` at 1.25 times the workload peak with the five real sources: run 8 passes, taps 60.8 to 68.7 mA, worst 39.1% of the DC limit
+     - ``make check-supply-em`` at 1.25 times the workload peak with the five real sources: run 8 passes, taps 60.8 to 68.7 mA, worst 39.1% of the DC limit; run 11 passes at 387.7 mW, worst 37.0%
    * - R10
      - medium
      - Without horizontal supply above Metal1 in the north band, the drop at mid north edge is 27.7 mV against 24 mV.
@@ -85,7 +85,7 @@ The table below holds every finding, its severity, the fix and its cover.
      - medium
      - SRAM input hold (1.01 ns at slow) exceeds what a staging register beside the pin gives.
      - Hold met by delay cells from hold repair, counted in the cell budget, kept after the placed design showed 485 hold misses and the tree's repair inserted 1,304 buffers, about 4% of the cells. SRAM clock advance within 0.3 ns.
-     - hold at slow and fast after the clock tree, and the cell count (runs 2 and 3 of the run table); hold met at every corner on the routed layout of run 8, with the SRAM inputs repaired with 0.4 ns of extra margin
+     - hold at slow and fast after the clock tree, and the cell count (runs 2 and 3 of the run table); hold met at every corner on the routed layouts of runs 8 and 11, with the SRAM inputs repaired with 0.4 ns of extra margin; the SRAM clock advance is 0.300 ns at slow in run 11, at its limit (open)
    * - R12
      - medium
      - Scanned registers at 63.5 um2 put the cells at 0.73 to 0.79 mm2, so the 5.59 mm2 outline starts at 57%.

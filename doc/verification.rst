@@ -331,7 +331,7 @@ those records against the model instead.
 On the netlists, the sign-off command runs every bench run on the
 synthesized and on the final netlist, from three random starts and from all
 ones, which includes BIST of all 16 SRAMs on the final netlist (16 of 16 in
-run 8). The project adds two netlist runs of its own, each with a case that
+runs 8 and 11). The project adds two netlist runs of its own, each with a case that
 must fail.
 
 .. table:: Netlist runs of the project
@@ -348,8 +348,9 @@ must fail.
                                 synthesized and final netlists
    ============================ ================================ ==============================
 
-In run 8 all 16 chains of the final netlist were flushed with 0 wrong bits,
-and the four-state run passed on both netlists.
+In runs 8 and 11 all 16 chains of the final netlist were flushed with 0
+wrong bits, and the four-state run passed on the final netlist; it passed on
+the synthesized netlist in run 8.
 
 7. Limits
 =========
