@@ -16,7 +16,9 @@ removal off. Global routing ran incrementally: the guides of the database
 were kept, and only the nets of new, moved or resized cells got new ones.
 Those nets lost their wires; every other wire stayed for the detailed
 router. The round ran on 8 threads in the clone of run 8, and the sign-off
-command then ran whole, with ``--record``, on 6 threads.
+command then ran whole, with ``--record``, on 6 threads; it had not ended
+when this record was written, so no row of ``runs/signoff.csv`` comes from
+it.
 
 Before the round, the flow's scaled extraction of run 8's layout gave the
 sign-off figures of run 8 exactly: setup -0.915 ns, TNS -8.59 ns, 103 slew
@@ -54,6 +56,12 @@ whole block in run 8, and two antenna rounds added 61 and 8 diodes.
    routing                       327 clock nets open; 556 minimum-area and 6
                                  spacing markers, all on clock nets
    parasitics, LVS               the same 327 nets open
+   DRC                           seven of the deck's nine parts: 6 spacing
+                                 (M2.b, M3.b) and 556 minimum-area markers
+                                 (M2.d to M5.d), all on the open clock nets;
+                                 the front-end and latch-up parts were still
+                                 running four hours after the start
+   other checks                  pass
    ============================= =============================================
 
 3. Diagnosis
