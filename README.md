@@ -58,10 +58,17 @@ of this size in a session (see below). Each run has a record in `runs/`;
 | DRC | 0 | not finished on run 11 (not run); see below (open) | run 8, run 10 |
 
 DRC: the sign-off command splits the kit's deck into nine parts. On run 8's
-layout (a DRC-only run) seven of them finished with no marker, each in 8 to
-28 minutes and all within 56 minutes of the start; the two parts with the
-remaining front-end rules and the latch-up rules, which run on one thread
-each, had not finished after more than four hours. A whole sign-off run of run
+layout (a DRC-only run) seven of them finished with no marker, each in
+under half an hour and all within an hour of the start. The two parts with
+the remaining front-end rules and the latch-up rules run flat on one thread
+each. The run was stopped after about an hour to free the cores; the
+front-end part acted on the stop only when its current rule ended, 4 h 32
+min after its start, having finished 16 of its 179 rules (up to NBLB.d),
+and the latch-up part had not finished after five hours. The DRC item therefore
+stays open with a `tool:` reason in `signoff/pending`: the check cannot end
+within a working session on this block. No own check stands in for it yet;
+the intended stand-in is the kit's deck run by the project on several
+threads in deep mode. A whole sign-off run of run
 10's layout (`runs/kept_wires.rst`), whose second repair round left clock
 nets open, found the same seven parts' markers only on those clock nets
 (6 spacing and 556 minimum-area shapes), and its two long parts were still
