@@ -119,8 +119,15 @@ minimum width.
 4. Next
 =======
 
-A fourth round of the same script on this result was started as an
-experiment; its figures, if any, are in the README. The SRAM read paths
+A fourth round of the same script on this result (variant ``eco4``, an
+experiment outside the Makefile, 6 threads) changed 34 cells and gave 39
+nets new guides. Sign-off (``--only`` routing, parasitics, antenna, slack,
+electrical) of its result is worse than round three's: setup -0.097 ns on 6
+endpoints, recovery -0.323 ns on 44 endpoints of the core reset tree, which
+round three met, one SRAM address pin 5% over its slew limit at slow
+(0.626 ns against 0.595) and 2% at typical and fast, and one capacitance pin
+1% over. More rounds of the same repair do not converge by themselves, so
+the flow stays at three. The SRAM read paths
 would gain most from a clock tree that clocks each SRAM's read registers
 together: in run 8, ``u_left_memory.g_slot[3]``'s clock pin was reached at
 2.514 ns and its register ``read_data[0]`` at 2.271 ns, while the same
