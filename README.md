@@ -26,9 +26,11 @@ clean checkout), then the second repair round with `flow/eco.tcl` of commit
 script. The sign-off command ran every check but DRC on the result
 (`--only`), and the project's checks ran target by target. No clean rebuild
 of the current commit was run: its first repair round would also buffer
-the scan ports, which run 8's did not. DRC has not finished on any layout
-of this size in a session (see below). Each run has a record in `runs/`;
-`signoff/pending` lists what is open.
+the scan ports, which run 8's did not. The hand-off views (`make views`)
+were not written for run 11. A fourth repair round, tried on run 11's
+result, ended worse, so the flow stays at three rounds. DRC has not
+finished on any layout of this size in a session (see below). Each run has
+a record in `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
