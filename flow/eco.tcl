@@ -230,21 +230,112 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == output"] {
 }
 utl::info FLW 854 "ECO: $sram_buffered SRAM output nets buffered at the pin"
 
+# ----------------------------------------------------------------------------
+# SRAM read clock advance
+# ----------------------------------------------------------------------------
+# An SRAM's read data leaves about 7 ns after its clock at the slow corner,
+# so its read paths gain most from an SRAM clock that leads its read
+# registers. The tree builder puts each SRAM clock pin on a leaf beside
+# registers, and in run 11 the read clock of u_left_memory.g_slot[3] led
+# its read registers by 0.01 ns at most, where the other SRAMs led theirs
+# by up to 0.25 ns; its read paths were the only setup misses at sign-off
+# (-0.080 ns). Where an SRAM's read paths miss the setup margin, its read
+# clock pin (B_CLK) moves one level up the tree, onto the net that feeds its
+# leaf buffer, provided that the SRAM then leads its latest read register
+# by no more than the advance target, within the specification's 0.3 ns,
+# that the leaf keeps a load and that the net above keeps within Liberty's
+# fanout limit of 8. An earlier SRAM clock only widens the hold margins of
+# the SRAM's inputs, and its read data reaches the registers some 2 ns
+# after their hold window at the fast corner.
+source [file join [file dirname [info script]] clock_network.tcl]
+set sram_advance_target [expr {[info exists ::env(ECO_SRAM_ADVANCE)] ? $::env(ECO_SRAM_ADVANCE) : 0.25}]
+set sram_clock_moves 0
+foreach clock_sink [lindex [clock_network::walk [get_nets core_clk]] 1] {
+  set sink_arrival([get_full_name [get_cells -of_objects $clock_sink]]) \
+    [get_property $clock_sink arrival_max_rise]
+}
+foreach sram $sram_cells {
+  set name    [get_full_name $sram]
+  set outputs [get_pins -of_objects $sram -filter "lib_pin_name =~ B_DOUT*"]
+  set paths   [find_timing_paths -from $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+  set worst   1e9
+  set latest  -1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+    set endpoint_cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {[info exists sink_arrival($endpoint_cell)]} {
+      set latest [expr {max($latest, $sink_arrival($endpoint_cell))}]
+    }
+  }
+  if {$worst >= $eco_setup_margin || $latest < -1e8} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $sram -filter "lib_pin_name == B_CLK"]
+  set leaf_net  [get_nets -of_objects $clock_pin]
+  set driver    [get_pins -quiet -of_objects $leaf_net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+    continue
+  }
+  set driver_input [get_pins -of_objects $driver_cell -filter "direction == input"]
+  set upper_net    [get_nets -quiet -of_objects $driver_input]
+  if {$upper_net eq ""} {
+    continue
+  }
+  set leaf_loads  [llength [get_pins -of_objects $leaf_net -filter "direction == input"]]
+  set upper_loads [llength [get_pins -of_objects $upper_net -filter "direction == input"]]
+  set advance     [expr {$latest - [get_property $driver_input arrival_max_rise]}]
+  set verdict "moved"
+  if {$leaf_loads < 2 || $upper_loads >= 8 || $advance > $sram_advance_target} {
+    set verdict "kept"
+  }
+  utl::info FLW 860 [format "ECO: %s read slack %.3f ns, clock advance %.3f ns one level up: %s" \
+    $name $worst $advance $verdict]
+  if {$verdict eq "kept"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $upper_net]
+  incr sram_clock_moves
+}
+utl::info FLW 861 "ECO: $sram_clock_moves SRAM read clocks moved one level up the tree"
+if {$sram_clock_moves > 0} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/6_0_$corner.spef
+  }
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report repair_design
 
 # The resizer judges the nets it changes by placement estimates, which read
 # some long routed nets as within their limits. The drivers of what the
-# extracted parasitics still show over a limit are upsized, or buffered
-# where the kit has no larger cell.
+# extracted parasitics show over or near a limit are upsized, or buffered
+# where the kit has no larger cell. Near means above ECO_NEAR_LIMIT of the
+# limit: the rerouting after the last round moves a net's load by a few
+# percent, and run 11's sign-off found two flop outputs 1% over their
+# capacitance limit that the round had read as within it. Clock tree cells
+# are left to the tree.
 proc eco_strengthen {stage} {
-  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set near [expr {[info exists ::env(ECO_NEAR_LIMIT)] ? $::env(ECO_NEAR_LIMIT) : 0.95}]
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -max_count 100000 -digits 5}
   set drivers [dict create]
+  set parsed  0
   foreach line [split $report \n] {
-    if {![string match "*VIOLATED*" $line]} {
+    if {![regexp {^(\S+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+\((MET|VIOLATED)\)} \
+          $line -> pin_name limit value slack status]} {
       continue
     }
-    set pin [sta::find_pin [lindex $line 0]]
+    incr parsed
+    if {$status ne "VIOLATED" && ($limit <= 0 || $value < $near * $limit)} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL"} {
       continue
     }
@@ -258,6 +349,10 @@ proc eco_strengthen {stage} {
     }
     set cell [get_cells -quiet -of_objects $driver]
     if {$cell eq "" || [get_property $cell ref_name] eq $::sram_master} {
+      continue
+    }
+    if {[regexp {^(clkbuf_|clock_)} [get_full_name $cell]] ||
+        [string match *lgcp* [get_property $cell ref_name]]} {
       continue
     }
     dict set drivers [get_full_name $cell] [list $cell $driver $net]
@@ -292,6 +387,9 @@ proc eco_strengthen {stage} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_strong_${stage}_$buffered -net_name eco_strong_${stage}_$buffered
     incr buffered
+  }
+  if {$parsed == 0} {
+    utl::error FLW 862 "ECO $stage: no slew or capacitance line could be read from the report"
   }
   utl::info FLW 856 "ECO $stage: $upsized drivers upsized, $buffered buffered"
 }
