@@ -16,7 +16,10 @@ the SRAMs. A dash marks a figure that the run did not reach. (s/o) marks a
 figure of the sign-off command, whose slow corner raises the nominal
 extraction's capacitance by 12%; the flow's own reports use it unscaled.
 The DRC count is the router's; the first whole sign-off run is recorded in
-``first_signoff``.
+``first_signoff``, and the first that finished in ``whole_signoff`` (run
+11). ``signoff.csv`` is written by the sign-off command
+(``signoff run signoff/stch.toml --record``), not by hand; the committed
+file is that of run 11's whole run.
 
 .. table:: Runs
 

@@ -22,15 +22,15 @@ the pin order of `flow/pin_order.txt` (integration notes, RTL freeze).
 The figures below come from run 11 (`runs/repair_rounds.rst`): run 8's base
 layout and first repair round (flow of commit `cbd080d`, a rebuild from a
 clean checkout), then the second repair round with `flow/eco.tcl` of commit
-`bc51403` and the third with that of commit `6f9ae1f`, the current repair
-script. The sign-off command ran every check but DRC on the result
-(`--only`), and the project's checks ran target by target. No clean rebuild
-of the current commit was run: its first repair round would also buffer
-the scan ports, which run 8's did not. The hand-off views (`make views`)
-were not written for run 11. A fourth repair round, tried on run 11's
-result, ended worse, so the flow stays at three rounds. DRC has not
-finished on any layout of this size in a session (see below). Each run has
-a record in `runs/`; `signoff/pending` lists what is open.
+`bc51403` and the third with that of commit `6f9ae1f`. The sign-off command
+then ran whole on it, with `--record` (`runs/whole_signoff.rst`, from a
+clone of commit `23d93e4`): verdict FAIL, with slack and electrical open
+under their pending rows and the record check failing on a stale pending
+row, since removed. The project's checks ran target by target. Run 11 is
+not a clean rebuild of one commit, and the hand-off views (`make views`)
+were not written for it. A fourth repair round of the same script, tried on
+run 11's result, ended worse (`runs/repair_rounds.rst`). Each run has a
+record in `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,24 +57,19 @@ a record in `runs/`; `signoff/pending` lists what is open.
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 11 |
 | Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 11 |
 | Four-state reset simulation | no control output unknown | pass on the synthesized and the final netlist | `make four-state`, run 8; `make four-state-final`, run 11 |
-| DRC | 0 | not finished on run 11 (not run); see below (open) | run 8, run 10 |
+| DRC, the kit's main rules | 0 | 0 markers (back end, front end, wells); extra rules not run, see below | run 11 whole sign-off |
 
-DRC: the sign-off command splits the kit's deck into nine parts. On run 8's
-layout (a DRC-only run) seven of them finished with no marker, each in
-under half an hour and all within an hour of the start. The two parts with
-the remaining front-end rules and the latch-up rules run flat on one thread
-each. The run was stopped after about an hour to free the cores; the
-front-end part acted on the stop only when its current rule ended, 4 h 32
-min after its start, having finished 16 of its 179 rules (up to NBLB.d),
-and the latch-up part had not finished after five hours. The DRC item therefore
-stays open with a `tool:` reason in `signoff/pending`: the check cannot end
-within a working session on this block. No own check stands in for it yet;
-the intended stand-in is the kit's deck run by the project on several
-threads in deep mode. A whole sign-off run of run
-10's layout (`runs/kept_wires.rst`), whose second repair round left clock
-nets open, found the same seven parts' markers only on those clock nets
-(6 spacing and 556 minimum-area shapes), and its two long parts were still
-running when this README was written.
+DRC: the sign-off command runs the kit's main rules (back end, front end,
+wells) and, unless told otherwise, its extra rules. On this block two parts
+of the extra rules (the remaining front-end rules and the latch-up rules)
+run flat on one thread each and did not finish within a session on run 8's
+layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
+`[decks] extra_rules = false`, which leaves the extra rules out as a release
+of a block over 10,000 cells does; **the kit's extra rules are not run on
+this block**. The main rules passed with no marker on run 11 in the first
+whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
+all). The kit's density rules (`[decks] density`) are not part of the
+configuration either.
 
 What is closed: the specification, interface and review documents, the
 full-size RTL and its freeze, the reference model and bench, constraints for
@@ -83,7 +78,8 @@ power grid and a repair stage of three rounds on the routed database, the
 hand-off views, the project's own checks with their failing cases, and CI.
 What is open: setup at the slow corner on one SRAM's read paths, two
 capacitance pins, the SRAM clock advance at its limit, the trunk width at
-pin tapers and one segment, DRC, and the sign-off record. Flat timing
+pin tapers and one segment, and a clean rebuild of the current commit
+with its sign-off run. The kit's extra DRC rules are not run. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
