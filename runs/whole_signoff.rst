@@ -63,12 +63,24 @@ this run. The DRC check's own note said the same of the row ``stch:drc``.
 Mutants: three survivors were named (12 and 92 in the settings and status
 transfer sinks, 93 on an SRAM command bit stuck at 1), within the bars.
 
+A second run, ``--only drc`` with ``[decks] density = true`` set in the
+clone alone (not committed), ran the kit's density rules on the same GDS
+(29 minutes for the density part). It found what a layout without metal or
+active fill gives: the global minimum densities of Activ (AFil.g) and
+Metal1 to Metal5 (M1.j to M5.j, 35%) missed, and the local coverage of
+Metal1 to Metal5 with their fill under 25% in 10, 20, 16, 16 and 32 windows
+of 800 x 800 um (M1Fil.h to M5Fil.h). The flow places filler cells only;
+no density fill is drawn.
+
 3. Diagnosis
 ============
 
 With the extra rules left out, DRC on this layout takes about 11 minutes
 of KLayout run in three parallel parts, and finds nothing. The pending
-rows ``stch:drc`` and ``stch:record`` were removed after this run.
+rows ``stch:drc`` and ``stch:record`` were removed after this run. The
+density rules are not part of the block's sign-off configuration; the
+block as handed off needs the chip's density fill, or a fill step of its
+own, before its layout meets them.
 
 4. Next
 =======

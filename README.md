@@ -69,7 +69,11 @@ of a block over 10,000 cells does; **the kit's extra rules are not run on
 this block**. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
 all). The kit's density rules (`[decks] density`) are not part of the
-configuration either.
+configuration either: the flow draws no metal or active fill, only filler
+cells, and a probe run with them on run 11 found the global Activ and
+Metal1 to Metal5 densities under 35% and the local Metal1 to Metal5
+coverage under 25% in 10 to 32 windows of 800 x 800 um a layer
+(`runs/whole_signoff.rst`). Density fill is open.
 
 What is closed: the specification, interface and review documents, the
 full-size RTL and its freeze, the reference model and bench, constraints for
@@ -78,8 +82,8 @@ power grid and a repair stage of three rounds on the routed database, the
 hand-off views, the project's own checks with their failing cases, and CI.
 What is open: setup at the slow corner on one SRAM's read paths, two
 capacitance pins, the SRAM clock advance at its limit, the trunk width at
-pin tapers and one segment, and a clean rebuild of the current commit
-with its sign-off run. The kit's extra DRC rules are not run. Flat timing
+pin tapers and one segment, density fill, and a clean rebuild of the
+current commit with its sign-off run. The kit's extra DRC rules are not run. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
