@@ -72,6 +72,17 @@ Metal1 to Metal5 with their fill under 25% in 10, 20, 16, 16 and 32 windows
 of 800 x 800 um (M1Fil.h to M5Fil.h). The flow places filler cells only;
 no density fill is drawn.
 
+A third probe drew the stock flow's density fill (OpenROAD's
+``density_fill`` with the platform's fill rules, Metal1 to TopMetal2, in a
+copy of the hand-off outside the Makefile; a few minutes) and ran DRC with
+density, LVS, routing, parasitics, slack and electrical on it. LVS (10 of
+10), routing and the main DRC rules stayed clean and the slack and
+capacitance figures did not move, but the density rules still missed:
+global Activ and Metal1 to Metal5 under 35%, and local coverage in 9, 11,
+3 and 3 windows on Metal1 to Metal4 (Metal5 met). The stock fill's shapes
+and spacing do not reach the kit's densities around 16 SRAMs, and the
+flow has no Activ fill, so the fill was not taken into the flow.
+
 3. Diagnosis
 ============
 

@@ -73,7 +73,9 @@ configuration either: the flow draws no metal or active fill, only filler
 cells, and a probe run with them on run 11 found the global Activ and
 Metal1 to Metal5 densities under 35% and the local Metal1 to Metal5
 coverage under 25% in 10 to 32 windows of 800 x 800 um a layer
-(`runs/whole_signoff.rst`). Density fill is open.
+(`runs/whole_signoff.rst`). The stock flow's metal fill, tried on a copy,
+kept LVS and the main rules clean but left every global density under 35%;
+density fill is open.
 
 What is closed: the specification, interface and review documents, the
 full-size RTL and its freeze, the reference model and bench, constraints for
