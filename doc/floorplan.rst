@@ -409,9 +409,21 @@ scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
                         sign-off)
    SRAM outputs         a ``buf_4`` at every SRAM output pin loaded past 51 fF,
                         since the pins allow 64 fF and the resizer leaves them
+   SRAM read clock      an SRAM whose read paths miss the 0.1 ns setup margin
+                        has its read clock pin (``B_CLK``) moved one level up
+                        the tree, onto the net that feeds its leaf buffer, where
+                        the SRAM then leads its latest read register by 0.25 ns
+                        at most (the SRAM clock advance limit is 0.3 ns), the
+                        leaf keeps a load and the net above stays within the
+                        fanout limit of 8; in run 11 the read clock of
+                        ``u_left_memory.g_slot[3]`` led its read registers by
+                        0.01 ns and its read paths were the only setup misses
    slew, capacitance    ``repair_design`` with 10% margins
-   strengthen           drivers still over a limit by the extraction are upsized,
-                        or buffered where the kit has no larger cell
+   strengthen           drivers over a limit by the extraction, or within 5% of
+                        it, are upsized, or buffered where the kit has no larger
+                        cell; clock tree cells are left alone. Run 11's
+                        sign-off found two flop outputs 1% over their
+                        capacitance limit after the last round's rerouting
    setup                ``repair_timing -setup`` with a 0.1 ns margin
    hold                 ``repair_timing -hold`` with a 0.05 ns margin, and 0.4 ns
                         more clock uncertainty at SRAM clock pins for this step
