@@ -133,3 +133,42 @@ together: in run 8, ``u_left_memory.g_slot[3]``'s clock pin was reached at
 2.514 ns and its register ``read_data[0]`` at 2.271 ns, while the same
 tree has another SRAM leading its latest read register by 0.3 ns. That is a
 clock tree change before routing.
+
+5. The SRAM read clock step, tried as a fourth round
+====================================================
+
+The repair script of commit ``2f16585`` adds two steps: an SRAM whose read
+paths miss the setup margin gets its read clock one tree level up, and
+drivers within 5% of a slew or capacitance limit are strengthened. It was
+tried as a fourth round on run 11's hand-off (variant ``eco5``, an
+experiment outside the Makefile, 5 threads), and sign-off ran routing,
+parasitics, antenna, slack and electrical on the result (``--only``).
+
+The step moved the read clocks of ``u_left_memory.g_slot[3]`` (read slack
+-0.080 ns; advance 0.125 ns after the move) and ``u_local_memory.g_slot[2]``
+(+0.084 ns; 0.142 ns), and kept two others whose advance would have passed
+0.25 ns. The near-limit step upsized 8 drivers and buffered 2.
+
+.. table:: Sign-off of the fourth round with the read clock step
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   setup, func, slow             +0.007 ns, ``u_left_memory.g_slot[3]`` B_DOUT[4]
+                                 to its read register (-0.080 ns in run 11)
+   recovery, func, slow          -0.222 ns on 24 endpoints of the core reset
+                                 tree (``u_match.compare_partner_energy``),
+                                 which run 11 met
+   hold                          met, +0.073 ns worst
+   capacitance, slow             1 pin over:
+                                 ``u_match.compare_partner_energy[54]`` Q
+                                 601.6 fF (600)
+   routing, parasitics, antenna  pass
+   ============================= =============================================
+
+The read clock step removed the setup misses. As in the earlier fourth
+round, rerouting every net once more took recovery slack from the core
+reset tree, whose path from the reset synchronizer runs through a chain of
+``buf_1`` fanout buffers with slews up to 1.19 ns (7.3 ns of the 8.3 ns
+period at slow). The committed flow keeps three rounds; the clean rebuild
+of the commit (run 12) judges the step there.
