@@ -3,6 +3,8 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
+# The project's OpenROAD scripts read it from the environment
+export FLOW_HOME
 NUM_CORES ?= 6
 PYTHON_EXE ?= python3
 
