@@ -11,7 +11,7 @@ two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
 ![Routed block](doc/stch_routed.png)
 
-The picture is the hand-off GDS of run 11 with the TopMetal supply grid
+The picture is the hand-off GDS of run 12 with the TopMetal supply grid
 hidden (`make layout-image-final`).
 
 ## Status
@@ -19,45 +19,39 @@ hidden (`make layout-image-final`).
 The block is **not signed off**. The RTL is frozen at commit `d876bab` with
 the pin order of `flow/pin_order.txt` (integration notes, RTL freeze).
 
-The figures below come from run 11 (`runs/repair_rounds.rst`): run 8's base
-layout and first repair round (flow of commit `cbd080d`, a rebuild from a
-clean checkout), then the second repair round with `flow/eco.tcl` of commit
-`bc51403` and the third with that of commit `6f9ae1f`. The sign-off command
-then ran whole on it, with `--record` (`runs/whole_signoff.rst`, from a
-clone of commit `23d93e4`): verdict FAIL, with slack and electrical open
-under their pending rows and the record check failing on a stale pending
-row, since removed. The project's checks ran target by target. Run 11 is
-not a clean rebuild of one commit, and the hand-off views (`make views`)
-were not written for it. A fourth repair round of the same script, tried on
-run 11's result, ended worse (`runs/repair_rounds.rst`). Each run has a
-record in `runs/`; `signoff/pending` lists what is open.
+The figures below come from run 12 (`runs/read_clock.rst`), a rebuild
+from an empty build folder of the flow of commit `2f16585` (the current
+flow; later commits change documents, run records, `signoff/pending` and
+the Makefile's export of `FLOW_HOME`), with the hand-off views written. The
+sign-off command ran whole on it with `--record` (`runs/signoff.csv` is from
+this run), and the project's checks ran beside it. Each run has a record in
+`runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | not signed off: slack and electrical open (below) | run 12 whole sign-off |
 | Throughput | 100% | 100.00% | sign-off bench, `test=workload` |
-| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16 | run 11 sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 11 sign-off |
-| Line and branch coverage | 90% | 99.7%, 99.5% | run 11 sign-off |
-| Equivalence, RTL match, crossings, structure | pass | pass | run 11 sign-off |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16 | run 12 sign-off |
+| Mutants | 26 of 30, 14 of 20 | pass; survivors 12, 92, 93 named | run 12 sign-off |
+| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 12 sign-off |
 | Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
-| Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 11 |
-| Setup, slow corner | 0 | -0.080 ns, TNS -0.19 ns, 4 endpoints, SRAM read data of `u_left_memory.g_slot[3]` (open) | run 11 sign-off |
-| Setup, typical and fast | 0 | +2.162 ns, +2.818 ns | run 11 sign-off |
-| Hold, all corners and modes | 0 | +0.194 ns slow, +0.105 ns typical, +0.036 ns fast | run 11 sign-off |
-| Slew and capacitance | Liberty limits | no slew miss; 2 capacitance pins over at slow, 607.4 fF (600) and 305.3 fF (300) (open) | run 11 sign-off |
-| Port buffers | every port | pass | run 11 sign-off |
-| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.680 / 0.468 ns slow, 1.765 / 0.311 typical, 1.263 / 0.242 fast | `make check-clock-latency`, run 11 |
-| SRAM clock advance | 0.3 ns | 0.300 ns slow, fails by rounding (open); 0.292 ns in run 8 | `make check-clock-latency`, run 11 |
-| Clock slew | 0.6 ns slow | 0.200 ns worst | `make check-clock-slew`, run 11 |
-| Trunk width | 2x minimum above leaves | 1 narrow segment of 0.23 um, 3,504 pin tapers at minimum width (open) | `make check-trunk-width`, run 11 |
-| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 | run 11 sign-off |
-| Power at the full-occupancy workload | | 310.1 mW at typical, 155.1 mW of it SRAM | run 11 sign-off |
-| Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 11 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 37.0% worst (Metal1 rail), TopMetal2 24.8%, at 387.7 mW from a 310.1 mW workload peak | `make check-supply-em`, run 11 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 11 |
-| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 11 |
-| Four-state reset simulation | no control output unknown | pass on the synthesized and the final netlist | `make four-state`, run 8; `make four-state-final`, run 11 |
-| DRC, the kit's main rules | 0 | 0 markers (back end, front end, wells); extra rules not run, see below | run 11 whole sign-off |
+| Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 12 |
+| Setup, slow corner | 0 | -0.123 ns, TNS -0.375 ns, 4 endpoints, read register of `u_left_memory.g_slot[0]` to the match stage (open) | run 12 sign-off |
+| Hold, recovery, all corners and modes | 0 | met | run 12 sign-off |
+| Slew and capacitance | Liberty limits | 3 slew and 4 capacitance pins over at slow, worst 2.694 ns (2.507) and 636.1 fF (600) (open); typical and fast met | run 12 sign-off |
+| Port buffers | every port | pass | run 12 sign-off |
+| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.651 / 0.449 ns slow, 1.707 / 0.258 typical, 1.202 / 0.191 fast | `make check-clock-latency`, run 12 |
+| SRAM clock advance | 0.3 ns | 0.280 ns slow, 0.190 typical, 0.137 fast | `make check-clock-latency`, run 12 |
+| Clock slew | 0.6 ns slow | 0.220 ns worst | `make check-clock-slew`, run 12 |
+| Trunk width | 2x minimum above leaves | 3 segments of 1.04 um at minimum width, 3,524 pin tapers (open) | `make check-trunk-width`, run 12 |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 | run 12 sign-off |
+| DRC, the kit's main rules | 0 | 0 markers (back end, front end, wells); extra rules not run, see below | run 12 sign-off |
+| Power at the full-occupancy workload | | 310.24 mW at typical | run 12 sign-off |
+| Static IR drop, five taps a rail | 1.6% at workload power | pass | run 12 sign-off |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | EM_PLACEHOLDER | `make check-supply-em`, run 12 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 12 |
+| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 12 |
+| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 12 |
 
 DRC: the sign-off command runs the kit's main rules (back end, front end,
 wells) and, unless told otherwise, its extra rules. On this block two parts
@@ -68,7 +62,7 @@ layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
 of a block over 10,000 cells does; **the kit's extra rules are not run on
 this block**. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
-all). The kit's density rules (`[decks] density`) are not part of the
+all), and on run 12. The kit's density rules (`[decks] density`) are not part of the
 configuration either: the flow draws no metal or active fill, only filler
 cells, and a probe run with them on run 11 found the global Activ and
 Metal1 to Metal5 densities under 35% and the local Metal1 to Metal5
@@ -81,11 +75,12 @@ What is closed: the specification, interface and review documents, the
 full-size RTL and its freeze, the reference model and bench, constraints for
 both modes, the flow from synthesis to GDS with scan chains, clock tree,
 power grid and a repair stage of three rounds on the routed database, the
-hand-off views, the project's own checks with their failing cases, and CI.
-What is open: setup at the slow corner on one SRAM's read paths, two
-capacitance pins, the SRAM clock advance at its limit, the trunk width at
-pin tapers and one segment, density fill, and a clean rebuild of the
-current commit with its sign-off run. The kit's extra DRC rules are not run. Flat timing
+hand-off views, the project's own checks with their failing cases, a clean
+rebuild with a whole sign-off run and its record, the SRAM clock advance,
+DRC on the kit's main rules, and CI.
+What is open: setup at the slow corner (4 endpoints), 3 slew and 4
+capacitance pins at slow, the trunk width at pin tapers and three segments,
+and density fill. The kit's extra DRC rules are not run. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
