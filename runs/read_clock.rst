@@ -84,6 +84,9 @@ because a move would have put their advance past 0.25 ns.
    scan shift                    16 chains, 0 wrong bits; the longer chain
                                  table fails
    four-state reset              pass on the final netlist
+   supply electromigration       43.3% of the LEF DC limit worst (a Metal1
+                                 rail), TopMetal2 24.8%, at 387.8 mW (1.25
+                                 times the 310.2 mW workload peak): pass
    hand-off views                written (``make views``, three corners)
    ============================= =============================================
 

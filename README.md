@@ -48,7 +48,7 @@ this run), and the project's checks ran beside it. Each run has a record in
 | DRC, the kit's main rules | 0 | 0 markers (back end, front end, wells); extra rules not run, see below | run 12 sign-off |
 | Power at the full-occupancy workload | | 310.24 mW at typical | run 12 sign-off |
 | Static IR drop, five taps a rail | 1.6% at workload power | pass | run 12 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | EM_PLACEHOLDER | `make check-supply-em`, run 12 |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 43.3% worst (Metal1 rail), TopMetal2 24.8%, at 387.8 mW from a 310.2 mW workload peak | `make check-supply-em`, run 12 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 12 |
 | Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 12 |
 | Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 12 |
