@@ -306,20 +306,37 @@ listed below with the reason why no check at the ports reaches them.
    ====== ========================================== ================================================
    Number Change                                     Effect at the ports
    ====== ========================================== ================================================
-   12     settings load on the acknowledged request  Every settings load comes one core cycle later.
-                                                     The interface bounds the load only by 20
-                                                     ``ring_clk`` cycles and by the sixth edge after
-                                                     a core reset, so the shift is legal.
+   12     settings load on the acknowledged request  Each load comes one core cycle later and is
+                                                     repeated, with the same snapshot, while the
+                                                     request is held. A request that a reset cuts
+                                                     to one core cycle is not loaded, and the next
+                                                     transfer brings the settings. The interface
+                                                     bounds a load only by 20 ``ring_clk`` cycles
+                                                     and by the sixth edge after a core reset, so
+                                                     both are legal.
    92     status acknowledge without reset           The acknowledge clears at the first
                                                      ``ring_clk`` edge of the reset instead of at
-                                                     its assertion. A legal ring reset contains two
-                                                     edges, and no port trace of the bench differs.
+                                                     its assertion. A ring reset asserted within a
+                                                     core cycle after the acknowledge rises then
+                                                     lets the core see it, and the status transfer
+                                                     goes on with another phase. Later reads can
+                                                     return the counters of another core cycle,
+                                                     always within the 20 ``ring_clk`` cycles that
+                                                     the interface allows.
    93     one SRAM collar's function enable stuck    The functional ports of SRAM 9 (left queue slot
-          at 1                                       1) stay enabled at the edge on each side of a
-                                                     BIST_EN change. The kit's model ignores that
-                                                     datasheet rule, and the words written then are
-                                                     never read as valid, so no port trace differs.
+          at 1                                       1) stay enabled during a core reset, just after
+                                                     it and at the edge on each side of a BIST_EN
+                                                     change. The kit's model ignores the datasheet
+                                                     rule at a BIST_EN change, and the words written
+                                                     on those edges are never read as valid, so no
+                                                     output differs.
    ====== ========================================== ================================================
+
+The effects above were found by simulating each mutant beside the design as
+written, with random traffic, ring accesses, BIST requests and resets at
+random offsets, and comparing every output at every clock edge. That
+side-by-side bench looks inside the design and is not part of the
+repository, so its figures are not quoted here.
 
 An earlier version of the bench required that no record accepted before the
 first settings load after a core reset reach any output. The design lets the
