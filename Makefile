@@ -124,13 +124,15 @@ gds: eco
 # ----------------------------------------------------------------------------
 # flow/eco.tcl reads a routed database and its SPEF, repairs against them and
 # routes the changed nets again. Round one (variant eco1) reads the base
-# variant and routes the block afresh from global routing; rounds two
-# (variant eco2) and three (variant eco) each read the round before and
-# reroute incrementally, keeping every wire that the repair left alone.
-# After each round the flow's final report extracts again and streams the
-# GDS. Variant eco is the hand-off.
+# variant and routes the block afresh from global routing. Rounds two
+# (variant eco2), three (variant eco3) and the final round four (variant
+# eco) each read the round before, route globally in incremental mode and
+# detail-route every signal net again along its guides. After each round the
+# flow's final report extracts again and streams the GDS. Variant eco is the
+# hand-off.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco1
 ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco2
+ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco3
 ECO_RESULTS  := $(WORK_HOME)/results/ihp-sg13g2/stch/eco
 ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
 ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
@@ -143,13 +145,13 @@ eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # One round: $(1) variant, $(2) its results, $(3) the results it reads,
-# $(4) ECO_INCREMENTAL
+# $(4) ECO_INCREMENTAL, $(5) further settings of the round
 define eco_round
 	mkdir -p $(2)
 	for pair in $(ECO_CAP_SCALE); do \
 	  python3 flow/scale_spef.py $(3)/6_final.spef $${pair#*:} $(2)/6_0_$${pair%%:*}.spef || exit 1; \
 	done
-	ECO_INCREMENTAL=$(4) ECO_BASE_DIR=$(3) $(ORFS) FLOW_VARIANT=$(1) run \
+	$(5) ECO_INCREMENTAL=$(4) ECO_BASE_DIR=$(3) $(ORFS) FLOW_VARIANT=$(1) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(2)/6_1_fill.odb
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
@@ -166,8 +168,15 @@ $(ECO1_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/scale_spef
 $(ECO2_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.gds
 	$(call eco_round,eco2,$(ECO2_RESULTS),$(ECO1_RESULTS),1)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
-	$(call eco_round,eco,$(ECO_RESULTS),$(ECO2_RESULTS),1)
+$(ECO3_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
+	$(call eco_round,eco3,$(ECO3_RESULTS),$(ECO2_RESULTS),1)
+
+# The final round calibrates the estimates of the nets it changes against
+# the extraction, strengthens the core reset tree, and clocks the capture
+# registers of the paths that still miss later where their own paths allow
+# (flow/eco.tcl)
+$(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
+	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

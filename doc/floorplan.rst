@@ -434,7 +434,7 @@ scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
                         rounds, fill
    ==================== =========================================================
 
-The repair runs in three rounds (``make eco``). Round one (variant
+The repair runs in four rounds (``make eco``). Round one (variant
 ``eco1``) reads the base layout and routes the block again from global
 routing. Rerouting moves the clock trunk's wiring: on run 7 it moved clock
 arrivals by up to 0.24 ns and took 0.36 ns from the hold slack at an SRAM
@@ -444,7 +444,7 @@ touch, and on run 8 this left setup at -0.915 ns and 103 slew and 54
 capacitance misses at sign-off, where the repair's own estimate had been
 -0.352 ns and none.
 
-Rounds two (``eco2``) and three (``eco``, the hand-off) each read the round
+Rounds two (``eco2``), three (``eco3``) and four (``eco``, the hand-off) each read the round
 before with its own extraction, scaled as above. The flow's extraction so
 scaled gave run 8's sign-off figures exactly (-0.915 ns, TNS -8.59 ns,
 103 and 54 misses). These rounds differ from round one in three ways:
@@ -467,4 +467,38 @@ scaled gave run 8's sign-off figures exactly (-0.915 ns, TNS -8.59 ns,
                         routing over the kept wires (run 10) left 327 clock
                         nets open and 556 minimum-area shapes that the router
                         did not report, which sign-off found
+   ==================== =========================================================
+
+The final round four adds three steps that the earlier rounds leave out.
+Rounds one to three judge the nets that they change by placement estimates
+with the platform's nominal wire values, which read the long nets of this
+block 20% shorter than routed and leave out the corner's 12%. On run 12,
+round three read its worst path as -0.069 ns and the routed result missed by
+0.123 ns. Two fourth rounds run on earlier layouts lost up to 0.34 ns of
+recovery slack on the core reset tree by rerouting alone.
+
+.. table:: Final round
+
+   ==================== =========================================================
+   Step                 Action
+   ==================== =========================================================
+   calibration          each corner's signal wire values are set to the
+                        platform's times the ratio of extracted to estimated
+                        wire capacitance over the signal nets of more than
+                        10 fF (run 12's round three: 1.343 at slow and 1.055
+                        at fast), before any repair
+   reset tree           every buffer and inverter of the core and ring reset
+                        trees, and every gate within two levels of the
+                        synchronizers, whose output slew at slow is over
+                        0.5 ns is upsized to at least twice its drive
+   useful skew          after setup repair, the capture register of a path
+                        that still misses the setup margin gets one or two
+                        ``buf_4`` in its own clock branch, where the paths
+                        from the register keep the margin plus 0.2 ns, the
+                        hold, scan and removal checks at its inputs keep the
+                        hold margin, and its clock stays within 0.5 ns of the
+                        tree's earliest clock pin and under 2.9 ns (one
+                        buffer where two would pass that and one clears the
+                        miss); the leaf net above takes the double width
+                        rule; setup repair then runs again
    ==================== =========================================================

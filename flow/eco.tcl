@@ -25,6 +25,7 @@
 # nets that only the extracted parasitics show.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_network.tcl]
 
 set base_dir $::env(ECO_BASE_DIR)
 set eco_dir  $::env(RESULTS_DIR)
@@ -76,6 +77,86 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/6_0_$corner.spef
 }
 
+# ----------------------------------------------------------------------------
+# Calibrated estimates (ECO_CALIBRATE=1, the final round)
+# ----------------------------------------------------------------------------
+# A net that the repair changes loses its extraction and is judged by a
+# placement estimate. The platform's wire values are nominal, where the
+# extraction read here is scaled for the corner, and the estimates read the
+# long nets of routed blocks shorter than routed: in run 12, round three
+# read its worst slack as -0.069 ns, and the routed result missed by 0.123
+# ns on a path to which the round had added a buffer. The final round
+# therefore sets each corner's signal wire values to the platform's times
+# the ratio of extracted to estimated wire capacitance, summed over the
+# signal nets of more than 10 fF, before any repair. Resistance takes the
+# mean of the corners' ratios, since the corner scale applies to capacitance
+# only.
+proc eco_calibrate {eco_dir} {
+  set clock_nets [dict create]
+  foreach clock_root {core_clk ring_clk} {
+    foreach entry [lindex [clock_network::walk [get_nets $clock_root]] 0] {
+      dict set clock_nets [get_full_name [lindex $entry 0]] 1
+    }
+  }
+  # The platform gives every corner the same wire values, so one corner's
+  # estimate stands for all
+  set first [lindex $::env(CORNERS) 0]
+  estimate_parasitics -placement
+  set nets {}
+  set sum_estimated 0.0
+  foreach net [get_nets *] {
+    if {[dict exists $clock_nets [get_full_name $net]]} {
+      continue
+    }
+    set cap [$net wire_capacitance $first max]
+    if {$cap > 10e-15} {
+      lappend nets $net
+      set sum_estimated [expr {$sum_estimated + $cap}]
+    }
+  }
+  if {[llength $nets] < 1000} {
+    utl::error FLW 863 "ECO calibration: only [llength $nets] signal nets over 10 fF"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/6_0_$corner.spef
+  }
+  set ratio_sum 0.0
+  foreach corner $::env(CORNERS) {
+    set sum_extracted 0.0
+    foreach net $nets {
+      set sum_extracted [expr {$sum_extracted + [$net wire_capacitance $corner max]}]
+    }
+    set ratio($corner) [expr {$sum_extracted / $sum_estimated}]
+    set ratio_sum [expr {$ratio_sum + $ratio($corner)}]
+    utl::info FLW 864 [format "ECO calibration, %s: %d signal nets, %.1f pF extracted against %.1f pF estimated, ratio %.3f" \
+      $corner [llength $nets] [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}] $ratio($corner)]
+    if {$ratio($corner) < 0.5 || $ratio($corner) > 2.0} {
+      utl::error FLW 865 "ECO calibration, $corner: ratio $ratio($corner) out of range"
+    }
+  }
+  set resistance_ratio [expr {$ratio_sum / [llength $::env(CORNERS)]}]
+
+  # Platform values, in the Liberty units per micron
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set rc_text [read $rc_file]
+  close $rc_file
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
+          $rc_text -> resistance capacitance]} {
+    utl::error FLW 867 "ECO calibration: no signal wire values in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  foreach corner $::env(CORNERS) {
+    set_wire_rc -signal -corner $corner \
+      -resistance  [expr {$resistance * $resistance_ratio}] \
+      -capacitance [expr {$capacitance * $ratio($corner)}]
+    utl::info FLW 866 [format "ECO calibration, %s: signal wires %.4g kohm/um, %.4g pF/um" \
+      $corner [expr {$resistance * $resistance_ratio}] [expr {$capacitance * $ratio($corner)}]]
+  }
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/6_0_$corner.spef
+  }
+}
+
 proc eco_report {stage} {
   foreach corner $::env(CORNERS) {
     utl::info FLW 850 [format "ECO %s, %s: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" \
@@ -87,6 +168,9 @@ proc eco_report {stage} {
   # capacitance are counted
   utl::info FLW 851 [format "ECO %s: %d slew, %d capacitance violations" $stage \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+if {[info exists ::env(ECO_CALIBRATE)] && $::env(ECO_CALIBRATE)} {
+  eco_calibrate $eco_dir
 }
 eco_report before
 
@@ -247,7 +331,6 @@ utl::info FLW 854 "ECO: $sram_buffered SRAM output nets buffered at the pin"
 # fanout limit of 8. An earlier SRAM clock only widens the hold margins of
 # the SRAM's inputs, and its read data reaches the registers some 2 ns
 # after their hold window at the fast corner.
-source [file join [file dirname [info script]] clock_network.tcl]
 set sram_advance_target [expr {[info exists ::env(ECO_SRAM_ADVANCE)] ? $::env(ECO_SRAM_ADVANCE) : 0.25}]
 set sram_clock_moves 0
 foreach clock_sink [lindex [clock_network::walk [get_nets core_clk]] 1] {
@@ -310,6 +393,120 @@ if {$sram_clock_moves > 0} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Reset tree (ECO_RESET_TREE=1, the final round)
+# ----------------------------------------------------------------------------
+# The core reset leaves its synchronizer through the test-mode bypass gate
+# and a tree of some 1,600 fanout buffers, nearly all buf_1, that the
+# repair sized only for Liberty's slew limit (2.5 ns). Recovery at slow
+# then uses 7.3 ns of the 8.3 ns period, and a fourth repair round on runs
+# 11 and 12 lost up to 0.34 ns of recovery slack on it by rerouting alone.
+# The final round upsizes every buffer and inverter of the tree, and each
+# gate within two levels of the synchronizer, whose output slew at the
+# slow corner is over ECO_RESET_SLEW: to the next size of at least twice
+# the drive that the kit has.
+proc eco_reset_tree {} {
+  set slew_limit [expr {[info exists ::env(ECO_RESET_SLEW)] ? $::env(ECO_RESET_SLEW) : 0.5}]
+  set slow [lindex $::env(CORNERS) 0]
+  set roots {}
+  foreach cell [get_cells -quiet *reset_sync.second_stage*] {
+    if {[regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
+      lappend roots $cell
+    }
+  }
+  if {[llength $roots] == 0} {
+    utl::error FLW 868 "ECO reset tree: no reset synchronizer found"
+  }
+  set frontier {}
+  foreach root $roots {
+    foreach pin [get_pins -of_objects $root -filter "direction == output"] {
+      lappend frontier [list $pin 1]
+    }
+  }
+  set seen    [dict create]
+  set tree    {}
+  set sinks   0
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry output depth
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set master [get_property $cell ref_name]
+        set follow 0
+        if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+          set follow 1
+        } elseif {$depth <= 2 && [regexp {^sg13g2_} $master] &&
+                  ![regexp {^sg13g2_(s?df|s?dl|lgcp|slgcp|antenna|tie|fill|decap)} $master]} {
+          set follow 1
+        }
+        if {!$follow} {
+          incr sinks
+          continue
+        }
+        set cell_output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $cell_output] != 1} {
+          incr sinks
+          continue
+        }
+        lappend tree [list $cell $cell_output]
+        lappend next [list $cell_output [expr {$depth + 1}]]
+      }
+    }
+    set frontier $next
+  }
+  set upsized 0
+  foreach entry $tree {
+    lassign $entry cell output
+    set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+      continue
+    }
+    set offered {}
+    foreach candidate {2 4 8 16} {
+      set lib_cell [lindex [get_lib_cells -quiet */${stem}_$candidate] 0]
+      if {$candidate > $size && $lib_cell ne "" && ![get_property $lib_cell dont_use]} {
+        lappend offered $candidate
+      }
+    }
+    set larger ""
+    foreach candidate $offered {
+      if {$candidate >= 2 * $size} {
+        set larger ${stem}_$candidate
+        break
+      }
+    }
+    if {$larger eq "" && [llength $offered] > 0} {
+      set larger ${stem}_[lindex $offered end]
+    }
+    if {$larger eq ""} {
+      utl::info FLW 869 [format "ECO reset tree: %s (%s) slew %.3f ns, no larger cell" \
+        [get_full_name $cell] $master $slew]
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+    incr upsized
+  }
+  utl::info FLW 870 "ECO reset tree: [llength $tree] gates, $sinks loads, $upsized upsized (slew over $slew_limit ns at $slow)"
+}
+if {[info exists ::env(ECO_RESET_TREE)] && $::env(ECO_RESET_TREE)} {
+  eco_reset_tree
+  eco_report reset_tree
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report repair_design
 
@@ -351,7 +548,7 @@ proc eco_strengthen {stage} {
     if {$cell eq "" || [get_property $cell ref_name] eq $::sram_master} {
       continue
     }
-    if {[regexp {^(clkbuf_|clock_)} [get_full_name $cell]] ||
+    if {[regexp {^(clkbuf_|clock_|eco_skew_)} [get_full_name $cell]] ||
         [string match *lgcp* [get_property $cell ref_name]]} {
       continue
     }
@@ -405,6 +602,92 @@ if {$eco_incremental} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}$setup_args
 eco_report repair_setup
+
+# Useful skew at the capture registers of the paths that still miss. An
+# SRAM read register that the placer put far from its SRAM meets a long
+# net, and its read path misses while the paths from the register have
+# nanoseconds to spare (run 12: u_right_memory.g_slot[2].read_data[31], D
+# -0.093 ns, Q +5.68 ns). Such a register's clock pin gets one or two
+# buf_4 of its own at the register, where the paths from the register, and
+# the hold, scan and removal checks at its inputs, keep the setup or hold
+# margin after the added delay, and its clock stays within 0.5 ns of the
+# tree's earliest clock pin and under 2.9 ns, 0.1 ns inside the
+# specification's skew and insertion limits. The leaf net then feeds a
+# buffer of the tree, so it takes the double width rule of the trunk.
+proc eco_useful_skew {setup_margin hold_margin sink_arrivals} {
+  set step_delay 0.13
+  set slow       [lindex $::env(CORNERS) 0]
+  set arrivals   [dict values $sink_arrivals]
+  set latest     [expr {min([tcl::mathfunc::min {*}$arrivals] + 0.5, 2.9)}]
+  set rule       [[ord::get_db_block] findNonDefaultRule clock_double_width]
+  if {$rule eq "NULL"} {
+    utl::error FLW 873 "ECO useful skew: no clock_double_width rule in the database"
+  }
+  # The paths go stale with the first inserted buffer
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+                  -endpoint_path_count 1 -corner $slow] {
+    lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set delayed 0
+  foreach {endpoint_name slack} $endpoints {
+    set endpoint [sta::find_pin $endpoint_name]
+    set register [get_cells -of_objects $endpoint]
+    set name     [get_full_name $register]
+    if {![regexp {^sg13g2_s?df} [get_property $register ref_name]] ||
+        [get_property $endpoint lib_pin_name] ne "D"} {
+      continue
+    }
+    set steps [expr {int(ceil(($setup_margin - $slack) / $step_delay))}]
+    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    set arrival   [get_property $clock_pin arrival_max_rise]
+    set output_slack [get_property [get_pins -of_objects $register -filter "direction == output"] slack_max]
+    set input_hold 1e9
+    foreach input [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] ne "CLK"} {
+        set input_hold [expr {min($input_hold, [get_property $input slack_min])}]
+      }
+    }
+    # Fewer buffers where the clock limit allows no more, if they still
+    # clear the miss
+    while {$steps > 1 && $arrival + $steps * $step_delay > $latest &&
+           $slack + ($steps - 1) * $step_delay > 0.02} {
+      incr steps -1
+    }
+    set delay   [expr {$steps * $step_delay}]
+    set verdict delayed
+    if {$steps > 2 || $output_slack - $delay < $setup_margin + 0.2 ||
+        $input_hold - $delay < $hold_margin || $arrival + $delay > $latest} {
+      set verdict kept
+    }
+    utl::info FLW 874 [format "ECO useful skew: %s setup %.3f ns, paths from it %.3f ns, input hold %.3f ns, clock %.3f ns (at most %.3f), %d buffers: %s" \
+      $name $slack $output_slack $input_hold $arrival $latest $steps $verdict]
+    if {$verdict eq "kept"} {
+      continue
+    }
+    set leaf_net [get_nets -of_objects $clock_pin]
+    [sta::sta_to_db_net $leaf_net] setNonDefaultRule $rule
+    lassign [clock_network::position $clock_pin] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      set net [get_nets -of_objects $clock_pin]
+      if {$step > 0} {
+        [sta::sta_to_db_net $net] setNonDefaultRule $rule
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $clock_pin -location [list $x $y] \
+        -buffer_name eco_skew_${delayed}_$step -net_name eco_skew_${delayed}_$step
+    }
+    incr delayed
+  }
+  utl::info FLW 875 "ECO: $delayed capture registers clocked later"
+  return $delayed
+}
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+  if {[eco_useful_skew $eco_setup_margin $eco_hold_margin [array get sink_arrival]] > 0} {
+    eco_report useful_skew
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}$setup_args
+    eco_report repair_setup_again
+  }
+}
 
 # Rerouting moves the clock and data wires around the SRAMs, which on run 6
 # took up to 0.36 ns from the hold slack at SRAM inputs (SRAM hold times are
