@@ -176,7 +176,7 @@ $(ECO3_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 # registers of the paths that still miss later where their own paths allow
 # (flow/eco.tcl)
 $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
-	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_USEFUL_SKEW=1)
+	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

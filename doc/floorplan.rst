@@ -469,7 +469,7 @@ scaled gave run 8's sign-off figures exactly (-0.915 ns, TNS -8.59 ns,
                         did not report, which sign-off found
    ==================== =========================================================
 
-The final round four adds three steps that the earlier rounds leave out.
+The final round four adds four steps that the earlier rounds leave out.
 Rounds one to three judge the nets that they change by placement estimates
 with the platform's nominal wire values, which read the long nets of this
 block 20% shorter than routed and leave out the corner's 12%. On run 12,
@@ -491,6 +491,13 @@ recovery slack on the core reset tree by rerouting alone.
                         trees, and every gate within two levels of the
                         synchronizers, whose output slew at slow is over
                         0.5 ns is upsized to at least twice its drive
+   slow drivers         after setup repair, every driver with an output slew
+                        over 1.0 ns at slow on a path within 0.3 ns of a
+                        setup miss is upsized, or buffered by a ``buf_8``
+                        where the kit has no larger cell, since its delay
+                        follows its load and rerouting moves that load (run
+                        13: a ``nand3_1`` at 1.97 ns left a -0.088 ns miss
+                        that the round had read at +0.026 ns)
    useful skew          after setup repair, the capture register of a path
                         that still misses the setup margin gets one or two
                         ``buf_4`` in its own clock branch, where the paths

@@ -510,6 +510,42 @@ if {[info exists ::env(ECO_RESET_TREE)] && $::env(ECO_RESET_TREE)} {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report repair_design
 
+# Each driver in the dictionary (name: cell, output pin, net) takes the
+# next size up, or a buf_8 beside it where the kit has no larger cell
+proc eco_upsize_or_buffer {stage drivers} {
+  set upsized  0
+  set buffered 0
+  dict for {name entry} $drivers {
+    lassign $entry cell driver net
+    set master [get_property $cell ref_name]
+    set larger ""
+    if {[regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [get_lib_cells -quiet */${stem}_$candidate] ne ""} {
+          set larger ${stem}_$candidate
+          break
+        }
+      }
+    }
+    if {$larger ne "" && [get_property [lindex [get_lib_cells */$larger] 0] dont_use]} {
+      set larger ""
+    }
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      incr upsized
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_strong_${stage}_$buffered -net_name eco_strong_${stage}_$buffered
+    incr buffered
+  }
+  utl::info FLW 856 "ECO $stage: $upsized drivers upsized, $buffered buffered"
+}
+
 # The resizer judges the nets it changes by placement estimates, which read
 # some long routed nets as within their limits. The drivers of what the
 # extracted parasitics show over or near a limit are upsized, or buffered
@@ -555,40 +591,10 @@ proc eco_strengthen {stage} {
     dict set drivers [get_full_name $cell] [list $cell $driver $net]
   }
 
-  set upsized  0
-  set buffered 0
-  dict for {name entry} $drivers {
-    lassign $entry cell driver net
-    set master [get_property $cell ref_name]
-    set larger ""
-    if {[regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
-      foreach candidate {2 4 8 16} {
-        if {$candidate > $size && [get_lib_cells -quiet */${stem}_$candidate] ne ""} {
-          set larger ${stem}_$candidate
-          break
-        }
-      }
-    }
-    if {$larger ne "" && [get_property [lindex [get_lib_cells */$larger] 0] dont_use]} {
-      set larger ""
-    }
-    if {$larger ne ""} {
-      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-      incr upsized
-      continue
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_strong_${stage}_$buffered -net_name eco_strong_${stage}_$buffered
-    incr buffered
-  }
   if {$parsed == 0} {
     utl::error FLW 862 "ECO $stage: no slew or capacitance line could be read from the report"
   }
-  utl::info FLW 856 "ECO $stage: $upsized drivers upsized, $buffered buffered"
+  eco_upsize_or_buffer $stage $drivers
 }
 eco_strengthen design
 eco_report strengthen
@@ -602,6 +608,54 @@ if {$eco_incremental} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}$setup_args
 eco_report repair_setup
+
+# Slow drivers near the critical paths (ECO_SLOW_DRIVERS=1, the final
+# round). A small gate that drives a long net has an output slew of well
+# over a nanosecond and a delay that follows its load closely, so the few
+# femtofarads that rerouting adds or takes move its paths by tenths of a
+# nanosecond. In run 13's first try the final round read the path through
+# _26388_ (nand3_1, 146 fF, slew 1.97 ns, 1.63 ns of delay) at over +0.026
+# ns, and sign-off found it at -0.088 ns. Every driver whose output slew at
+# slow is over ECO_DRIVER_SLEW on a path within 0.2 ns of the setup margin
+# is upsized, or buffered where the kit has no larger cell.
+proc eco_slow_drivers {margin} {
+  set slew_limit [expr {[info exists ::env(ECO_DRIVER_SLEW)] ? $::env(ECO_DRIVER_SLEW) : 1.0}]
+  set slow [lindex $::env(CORNERS) 0]
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max [expr {$margin + 0.2}] \
+                  -group_path_count 1000 -endpoint_path_count 1 -corner $slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $slew_limit} {
+        dict set names [get_full_name $pin] $slew
+      }
+    }
+  }
+  set drivers [dict create]
+  dict for {pin_name slew} $names {
+    set driver [sta::find_pin $pin_name]
+    set cell   [get_cells -of_objects $driver]
+    set net    [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || [get_property $cell ref_name] eq $::sram_master ||
+        ![regexp {^sg13g2_} [get_property $cell ref_name]] ||
+        [regexp {^(clkbuf_|clock_|eco_skew_)} [get_full_name $cell]]} {
+      continue
+    }
+    utl::info FLW 876 [format "ECO slow driver: %s (%s) slew %.3f ns" $pin_name [get_property $cell ref_name] $slew]
+    dict set drivers [get_full_name $cell] [list $cell $driver $net]
+  }
+  eco_upsize_or_buffer slow_drivers $drivers
+  return [dict size $drivers]
+}
+set late_changes 0
+if {[info exists ::env(ECO_SLOW_DRIVERS)] && $::env(ECO_SLOW_DRIVERS)} {
+  set late_changes [eco_slow_drivers $eco_setup_margin]
+  eco_report slow_drivers
+}
 
 # Useful skew at the capture registers of the paths that still miss. An
 # SRAM read register that the placer put far from its SRAM meets a long
@@ -682,11 +736,12 @@ proc eco_useful_skew {setup_margin hold_margin sink_arrivals} {
   return $delayed
 }
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
-  if {[eco_useful_skew $eco_setup_margin $eco_hold_margin [array get sink_arrival]] > 0} {
-    eco_report useful_skew
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}$setup_args
-    eco_report repair_setup_again
-  }
+  incr late_changes [eco_useful_skew $eco_setup_margin $eco_hold_margin [array get sink_arrival]]
+  eco_report useful_skew
+}
+if {$late_changes > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}$setup_args
+  eco_report repair_setup_again
 }
 
 # Rerouting moves the clock and data wires around the SRAMs, which on run 6
