@@ -171,20 +171,23 @@ electrical OPEN.
                                  388.0 mW: pass
    ============================= =============================================
 
-The slew miss is on a net from one ``buf_8``, which an earlier round of run 12
-inserted, to the address pins of SRAMs 5, 6 and 7 of the local queue. The
-round did not change it. Its extracted capacitance went from 239 fF after
-round three to 288 fF after round four, by rerouting alone, and in run 13
-(278 fF) it was within the limit. A net that spans three SRAMs is long
-however it is routed, so its slew sits near the SRAM pin limit in every
-round.
+The slew miss is on a net from one buffer, which an earlier round of run 12
+inserted, to the address pins of SRAMs 5, 6 and 7 of the local queue. In
+round four's input this pin read 0.569 ns, 96% of its limit, so the
+near-limit step upsized the buffer from ``buf_8`` to ``buf_16``. The resized
+cell's nets were routed again, the net's extracted capacitance went from
+239 fF to 288 fF (278 fF in run 13, where the pin was within its limit),
+and the slew at the farthest pin rose to 0.705 ns. The slew there is set by
+the wire, which a stronger driver does not shorten.
 
 6. Next
 =======
 
 Run 14 is the hand-off. What is left open is one SRAM address pin's slew,
-and the trunk width at pin tapers and two short segments. The address net
-would need a buffer for each SRAM it feeds, which is a change in an earlier
-round, or a fifth round, which would reroute every net once more. The
+and the trunk width at pin tapers and two short segments. A buffer beside
+each SRAM input pin that the extraction reads near its limit, driving that
+pin alone, as the repair already does at SRAM outputs, would take the wire
+out of the pin's slew. It needs round four to run again, which reroutes
+every net, so the setup margin of +0.040 ns would be judged afresh. The
 useful skew step should also weigh the SRAM clock advance, which it raised
 to 0.293 ns in run 13.
