@@ -172,11 +172,12 @@ $(ECO3_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 	$(call eco_round,eco3,$(ECO3_RESULTS),$(ECO2_RESULTS),1)
 
 # The final round calibrates the estimates of the nets it changes against
-# the extraction, strengthens the core reset tree, and clocks the capture
-# registers of the paths that still miss later where their own paths allow
-# (flow/eco.tcl)
+# the extraction, buffers SRAM inputs near their slew limit, strengthens the
+# core reset tree and slow drivers near the critical paths, and clocks the
+# capture registers of the paths that still miss later where their own
+# paths allow (flow/eco.tcl)
 $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
-	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
+	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SRAM_INPUTS=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

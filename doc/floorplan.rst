@@ -469,7 +469,7 @@ scaled gave run 8's sign-off figures exactly (-0.915 ns, TNS -8.59 ns,
                         did not report, which sign-off found
    ==================== =========================================================
 
-The final round four adds four steps that the earlier rounds leave out.
+The final round four adds five steps that the earlier rounds leave out.
 Rounds one to three judge the nets that they change by placement estimates
 with the platform's nominal wire values, which read the long nets of this
 block 20% shorter than routed and leave out the corner's 12%. On run 12,
@@ -487,6 +487,12 @@ recovery slack on the core reset tree by rerouting alone.
                         wire capacitance over the signal nets of more than
                         10 fF (run 12's round three: 1.343 at slow and 1.055
                         at fast), before any repair
+   SRAM inputs          every SRAM input whose slew by the extraction is over
+                        85% of its limit gets a ``buf_4`` of its own beside the
+                        pin, since one net often feeds the same pin of several
+                        SRAMs and rerouting moves the slew at its far end (run
+                        14: an address pin at 96% came out at 118% after its
+                        driver was upsized)
    reset tree           every buffer and inverter of the core and ring reset
                         trees, and every gate within two levels of the
                         synchronizers, whose output slew at slow is over

@@ -262,6 +262,33 @@ if {$port_buffered > 0} {
   }
 }
 
+# Just outside an SRAM's halo, level with its pin, in microns
+proc sram_pin_site {pin} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box   [[$iterm getInst] getBBox]
+  set pin_x 0
+  set pin_y 0
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set pin_x [expr {([$geometry xMin] + [$geometry xMax]) / 2}]
+      set pin_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+    }
+  }
+  set x [expr {[$box xMin] + $pin_x}]
+  if {[[$iterm getInst] getOrient] eq "MX"} {
+    set y [expr {[$box yMax] - $pin_y}]
+  } else {
+    set y [expr {[$box yMin] + $pin_y}]
+  }
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - 12 * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + 12 * $dbu}]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # SRAM outputs allow 64 fF, and the resizer leaves the nets of macro pins
 # alone. A read register more than a few tens of um from its SRAM pin
 # overloads it, so such a net gets a buffer at the pin.
@@ -284,35 +311,59 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == output"] {
   if {$load <= $sram_out_cap} {
     continue
   }
-  # Just outside the halo, level with the pin
-  set iterm [sta::sta_to_db_pin $pin]
-  set box   [[$iterm getInst] getBBox]
-  set pin_x 0
-  set pin_y 0
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach geometry [$mpin getGeometry] {
-      set pin_x [expr {([$geometry xMin] + [$geometry xMax]) / 2}]
-      set pin_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
-    }
-  }
-  set orient [[$iterm getInst] getOrient]
-  set x [expr {[$box xMin] + $pin_x}]
-  if {$orient eq "MX"} {
-    set y [expr {[$box yMax] - $pin_y}]
-  } else {
-    set y [expr {[$box yMin] + $pin_y}]
-  }
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - 12 * $dbu}]
-  } else {
-    set y [expr {[$box yMax] + 12 * $dbu}]
-  }
-  insert_buffer -buffer_cell $sram_buffer -net $net -load_pins $loads \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  lassign [sram_pin_site $pin] x y
+  insert_buffer -buffer_cell $sram_buffer -net $net -load_pins $loads -location [list $x $y] \
     -buffer_name sram_out_$sram_buffered -net_name sram_out_$sram_buffered
   incr sram_buffered
 }
 utl::info FLW 854 "ECO: $sram_buffered SRAM output nets buffered at the pin"
+
+# SRAM inputs near their slew limit (ECO_SRAM_INPUTS=1, the final round).
+# Their limit is a quarter of the standard cells', and one net often feeds
+# the same pin of several SRAMs. In run 14, A_ADDR[1] of
+# u_local_memory.g_slot[7] read 96% of its limit at the end of the net from
+# one buffer to three SRAMs; the final round upsized that buffer, the net
+# was rerouted, and the pin came out at 118%. Each SRAM input whose slew at
+# slow is over ECO_SRAM_INPUT_NEAR of its limit gets a buf_4 of its own at
+# the pin.
+if {[info exists ::env(ECO_SRAM_INPUTS)] && $::env(ECO_SRAM_INPUTS)} {
+  set near [expr {[info exists ::env(ECO_SRAM_INPUT_NEAR)] ? $::env(ECO_SRAM_INPUT_NEAR) : 0.85}]
+  tee -quiet -variable report {report_check_types -max_slew -max_count 100000 -digits 5}
+  set candidates {}
+  set parsed 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+\((MET|VIOLATED)\)} \
+          $line -> pin_name limit value slack status]} {
+      continue
+    }
+    incr parsed
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne $sram_master ||
+        [$iterm getIoType] ne "INPUT" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {$value >= $near * $limit} {
+      lappend candidates $pin_name $value $limit
+    }
+  }
+  if {$parsed == 0} {
+    utl::error FLW 877 "ECO: no slew line could be read from the report"
+  }
+  set sram_inputs 0
+  foreach {pin_name value limit} $candidates {
+    set pin [sta::find_pin $pin_name]
+    set net [get_nets -of_objects $pin]
+    utl::info FLW 878 [format "ECO: SRAM input %s slew %.3f ns of %.3f" $pin_name $value $limit]
+    insert_buffer -buffer_cell $sram_buffer -net $net -load_pins $pin -location [sram_pin_site $pin] \
+      -buffer_name sram_in_$sram_inputs -net_name sram_in_$sram_inputs
+    incr sram_inputs
+  }
+  utl::info FLW 879 "ECO: $sram_inputs SRAM inputs buffered at the pin"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM read clock advance
