@@ -226,7 +226,8 @@ rounds added 33, 2 and 1 diodes.
                                  pin tapers: fail
    final layout                  57.2% utilization, TM2.bR 7.00 um: pass
    scan shift, four-state        16 chains, 0 wrong bits; pass
-   supply electromigration       EM_PLACEHOLDER
+   supply electromigration       44.2% worst (Metal1), TopMetal2 24.8%, at
+                                 387.9 mW: pass
    ============================= =============================================
 
 7. Next

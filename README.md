@@ -53,7 +53,7 @@ lists what is open.
 | DRC, the kit's main rules | 0 | 0 markers (back end, front end, wells); extra rules not run, see below | run 15 sign-off |
 | Power at the full-occupancy workload | | 310.33 mW at typical | run 15 sign-off |
 | Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 15 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | EM_TBD | `make check-supply-em`, run 15 |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.8%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 15 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 15 |
 | Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 15 |
 | Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 15 |
