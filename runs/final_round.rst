@@ -20,8 +20,7 @@ ran beside it (``make signoff``, 8 threads).
 
 Run 13 used the calibration, reset tree and useful skew steps of commit
 ``454bda0``. Run 14 added the slow driver step of commit ``b0ed4d5``, and
-run 15 the SRAM input step of the commit that carries this section, on 8
-threads. Rounds one to three are the same in all three, since every step
+run 15 the SRAM input step of commit ``3d6a730``, on 8 threads. Rounds one to three are the same in all three, since every step
 that the later commits add is off in them.
 
 No clean rebuild of these commits was run.

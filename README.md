@@ -25,8 +25,8 @@ notes, RTL freeze).
 The figures below come from run 15 (`runs/final_round.rst`). It took run
 12's layout through repair rounds one to three, a rebuild from an empty
 build folder of the flow of commit `2f16585`, and then ran the final
-repair round of the commit that carries this README (the current flow),
-with the hand-off views written. No clean rebuild of the current flow was
+repair round of commit `3d6a730` (the current flow; later commits change
+only records and this README), with the hand-off views written. No clean rebuild of the current flow was
 run. The sign-off command ran whole on it with `--record`
 (`runs/signoff.csv` is from this run), and the project's checks ran beside
 it (`make signoff`). Each run has a record in `runs/`; `signoff/pending`
@@ -86,8 +86,8 @@ advance, DRC on the kit's main rules, and CI.
 What is open: the trunk width at pin tapers and one segment, and density
 fill. The kit's extra DRC rules are not run. No clean rebuild of the
 current flow has been run; run 15 reused run 12's first three repair
-rounds, which the current flow runs unchanged. Flat timing across a hierarchy does not apply, because the
-block is one flat level.
+rounds, which the current flow runs unchanged. Flat timing across a
+hierarchy does not apply, because the block is one flat level.
 
 ## Tools
 
