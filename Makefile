@@ -135,7 +135,6 @@ ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco2
 ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco3
 ECO_RESULTS  := $(WORK_HOME)/results/ihp-sg13g2/stch/eco
 ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
-ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
 
 # Sign-off scales the kit's nominal extraction by 1.12 at the slow corner
 # and 0.88 at the fast one; the repair reads the flow's SPEF scaled so
@@ -183,14 +182,24 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output times
+# several corners loaded the fast view takes the slow clock-to-output times.
+# The views read the hand-off database from variant views, with the
+# constraints less their driving cells: the timing model would otherwise count
+# the clock port's driver into every arc (55 ps of clock-to-output at slow),
+# which the chip's own clock tree replaces.
+VIEW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/views
+
 views: eco
-	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(ECO_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
+	mkdir -p $(VIEWS) $(VIEW_RESULTS)
+	for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final.def; do \
+	  ln -sfn $(ECO_RESULTS)/$$file $(VIEW_RESULTS)/$$file || exit 1; \
 	done
-	cp $(ECO_RESULTS)/stch.lef        $(VIEWS)/stch.lef
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(VIEW_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
+	done
+	cp $(VIEW_RESULTS)/stch.lef       $(VIEWS)/stch.lef
 	cp $(ECO_RESULTS)/6_final.gds     $(VIEWS)/stch.gds
 	cp $(ECO_RESULTS)/6_final.v       $(VIEWS)/stch.v
 	cp $(ECO_RESULTS)/6_final.spef    $(VIEWS)/stch.spef

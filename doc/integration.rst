@@ -29,7 +29,8 @@ the final database of the repair stage (``make eco``), as listed below.
    ``stch.gds``        layout, streamed from the final database
    ``stch.lef``        abstract with pins on Metal4 and the supply taps
    ``stch_CORNER.lib`` timing view of each corner, each written in a session
-                       with only that corner loaded
+                       with only that corner loaded, from the constraints
+                       without their driving cells
    ``stch.v``          scan- and BIST-inserted netlist
    ``stch.spef``       extracted parasitics
    ``stch_MODE.sdc``   constraints of the func and shift modes
@@ -42,7 +43,10 @@ the final database of the repair stage (``make eco``), as listed below.
 ``core_clk`` (120.24 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
 other. Both run at 25 MHz in scan shift. The port budgets count from the mean
 clock arrival at the registers, so the chip's clock at the block pins must
-follow the block's own insertion delay, which the timing views carry. Both
+follow the block's own insertion delay, which the timing views carry. The
+views hold no driver at the clock ports, so the chip's clock tree supplies
+that delay itself; with the specification's ``sg13g2_buf_4`` at the clock
+port the slow view's clock-to-output times were 55 ps longer (run 15). Both
 resets are asynchronous, active low, at least two cycles of their own clock
 with the clock running.
 
