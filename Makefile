@@ -302,8 +302,42 @@ layout-image-final:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
-ci: bench mutants check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
+ci: bench mutants sram-rule-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
 	@echo "ci: every check passed"
+
+# ----------------------------------------------------------------------------
+# SRAM enable rule
+# ----------------------------------------------------------------------------
+.PHONY: sram-rule-case
+
+SRAM_RULE_CASE = $(CURDIR)/build/sram_rule_case
+SRAM_MODELS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RTL_FILES      = $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("design.json"))["files"])')
+RULE_ERRORS    = $(SRAM_RULE_CASE)/errors.txt
+
+# The bench run with BIST on a copy of the RTL in which the function enable of
+# left queue SRAM 1 is stuck at 1 must fail on the SRAM enable rule, at that
+# SRAM alone
+sram-rule-case:
+	rm -rf $(SRAM_RULE_CASE)
+	mkdir -p $(SRAM_RULE_CASE)
+	cp -r rtl $(SRAM_RULE_CASE)/rtl
+	patch -s -d $(SRAM_RULE_CASE) -p1 < tests/cases/sram_function_enable_stuck.patch
+	verilator --binary --timing -j 3 -Wno-fatal -DFUNCTIONAL --top-module stch_tb \
+	  --Mdir $(SRAM_RULE_CASE)/obj -o stch_tb \
+	  $(addprefix $(SRAM_RULE_CASE)/,$(RTL_FILES)) tb/stch_sram_rule_pkg.sv tb/stch_tb.sv \
+	  tb/stch_sram_model.sv tb/stch_sram_rule_check.sv \
+	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v > $(SRAM_RULE_CASE)/build.log 2>&1
+	$(SRAM_RULE_CASE)/obj/stch_tb +test=bist +period_ns=8.3167 > $(SRAM_RULE_CASE)/bist.log
+	@grep "^ERROR" $(SRAM_RULE_CASE)/bist.log > $(RULE_ERRORS) || true
+	@grep -q "^BENCH FAIL" $(SRAM_RULE_CASE)/bist.log || { echo "sram_function_enable_stuck.patch: the bench passed"; exit 1; }
+	@if grep -v "SRAM stch_tb.dut.u_left_memory.g_slot\[1\].u_sram.u_macro port [AB]: [AB]_MEN 1" $(RULE_ERRORS); then \
+	  echo "sram_function_enable_stuck.patch: errors other than the enable rule at left queue SRAM 1"; exit 1; \
+	fi
+	@head -4 $(RULE_ERRORS)
+	@echo "sram_function_enable_stuck.patch: failed on the SRAM enable rule as expected ($$(wc -l < $(RULE_ERRORS)) errors)"
 
 # ----------------------------------------------------------------------------
 # Checks of the hand-off netlist

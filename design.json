@@ -50,6 +50,7 @@
   "bench": {
     "top": "stch_tb",
     "files": [
+      "tb/stch_sram_rule_pkg.sv",
       "tb/stch_tb.sv"
     ],
     "inc": [],

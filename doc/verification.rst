@@ -114,6 +114,20 @@ leaves after the write, and must apply to every record sampled at or after
 the due edge. A record sampled up to six edges before the write can therefore
 be sent under either settings set, but only whole.
 
+Each SRAM port is held to the datasheet's enable rule, which the kit's model
+ignores. At the last clock edge with the old ``BIST_EN`` and at the first edge
+with the new one, both the functional enable (``A_MEN``, ``B_MEN``) and the
+BIST enable (``A_BIST_MEN``, ``B_BIST_MEN``) must be 0. The check sits in the
+project's SRAM model, which wraps the kit's behavioural core with one check
+per port, so it runs unchanged on the RTL and on flat netlists. A change seen
+while the bench holds ``core_rst_n`` low is counted and not judged, because
+the core reset clears ``BIST_EN`` and the enables together. Only the BIST run
+changes ``BIST_EN`` (352 changes judged, 32 in reset). The bench fails when
+fewer than 32 ports carry the check. ``make sram-rule-case`` builds the BIST
+run with the function enable of left queue SRAM 1 stuck at 1
+(``tests/cases/sram_function_enable_stuck.patch``), which must end in
+``BENCH FAIL`` with errors at that SRAM alone.
+
 After a change of D or of a lag made by one ring write, the first record under
 the new settings must be seen exactly 3D - 1 edges after the last record under
 the old ones, D being the new delay. The last old record was read from the
@@ -228,8 +242,9 @@ The runs print the figures listed below.
    ``bist_two_runs_cycles``   bist     the same for two runs back to back
    ========================== ======== ==============================================================
 
-Every run ends with a line that counts what it checked (stitched and partner
-records, ring bytes, register reads and settings changes) and then
+Every run ends with lines that count what it checked (stitched and partner
+records, ring bytes, register reads, settings changes and ``BIST_EN`` changes
+at the SRAM ports) and then
 ``BENCH PASS`` or ``BENCH FAIL``. The first 40 errors are printed in full. A
 watchdog ends a run after 5 ms of simulated time. ``+verbose`` adds a line for
 every settings change, for each core reset release and for the first partner
@@ -238,17 +253,18 @@ record after it.
 5. Building and running
 =======================
 
-The bench is built by Verilator with the RTL, the kit's SRAM model and the
-kit's standard-cell model (for the clock gate cell), and runs from the
-project root.
+The bench is built by Verilator with the RTL, the project's SRAM model
+around the kit's behavioural SRAM core, and the kit's standard-cell model
+(for the clock gate cell), and runs from the project root.
 
 .. code-block:: sh
 
    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
    CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module stch_tb \
-     rtl/stch_pkg.sv rtl/stch_*.sv rtl/stch.sv tb/stch_tb.sv \
-     $SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+     rtl/stch_pkg.sv rtl/stch_*.sv rtl/stch.sv \
+     tb/stch_sram_rule_pkg.sv tb/stch_tb.sv \
+     tb/stch_sram_model.sv tb/stch_sram_rule_check.sv \
      $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
      $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v \
      --Mdir build/bench/obj -o stch_tb
@@ -273,8 +289,8 @@ In CI the eight runs are built and judged by the sign-off command, which adds
 ==========
 
 The table below gives the runs of ``signoff run signoff/stch.toml --only
-lock,design,bench -j 3`` on the current RTL, which took 16.6 s in all. Times are
-the simulator's own, 2.6 s together, and the rest is the Verilator build.
+lock,design,bench -j 3`` on the current RTL, which took 20 s in all. Times are
+the simulator's own, 2.7 s together, and the rest is the Verilator build.
 
 .. table:: Bench results
 
@@ -297,9 +313,12 @@ The workload run gives ``throughput_pct`` 100.00 over 1,200 cycles, from
 exactly one more run.
 
 The mutant check, ``signoff run signoff/stch.toml --only coverage,mutants``,
-catches 29 of 30 mutants drawn over all modules and 18 of 20 in control logic,
-with 99.7% of lines and 99.5% of branches covered. The three survivors are
-listed below with the reason why no check at the ports reaches them.
+catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
+with 99.7% of lines and 99.5% of branches covered (203.8 s, 3 threads). The
+two survivors are listed below with the reason why no check at the ports
+reaches them. Mutant 93 (the function enable of one SRAM collar stuck at 1)
+survived the bench until the SRAM enable rule check was added, and
+``test=bist`` now catches it.
 
 .. table:: Surviving mutants
 
@@ -323,13 +342,6 @@ listed below with the reason why no check at the ports reaches them.
                                                      return the counters of another core cycle,
                                                      always within the 20 ``ring_clk`` cycles that
                                                      the interface allows.
-   93     one SRAM collar's function enable stuck    The functional ports of SRAM 9 (left queue slot
-          at 1                                       1) stay enabled during a core reset, just after
-                                                     it and at the edge on each side of a BIST_EN
-                                                     change. The kit's model ignores the datasheet
-                                                     rule at a BIST_EN change, and the words written
-                                                     on those edges are never read as valid, so no
-                                                     output differs.
    ====== ========================================== ================================================
 
 The effects above were found by simulating each mutant beside the design as

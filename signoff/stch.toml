@@ -39,8 +39,11 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
+# The kit's behavioural core, with the datasheet's enable rule at a BIST_EN
+# change checked on every port, because the kit's own model ignores the rule
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/stch_sram_model.sv", "tb/stch_sram_rule_check.sv"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -19,6 +19,7 @@ module stch_tb;
   localparam int MARGIN       = 6;
   localparam int ERRORS_SHOWN = 40;
   localparam int BIST_MAX     = 5300;
+  localparam int SRAMS        = 16;
 
   // Records sampled before the sixth edge after a core reset precede the
   // first settings load and never reach the partner outputs
@@ -145,8 +146,15 @@ module stch_tb;
   endfunction
 
   task automatic finish_run();
+    // Every SRAM port must carry the rule check of the SRAM model. A build
+    // with the kit's own model has none, and fails here.
+    if (stch_sram_rule_pkg::port_checks != 2 * SRAMS)
+      fail($sformatf("SRAM enable rule checked at %0d SRAM ports instead of %0d", stch_sram_rule_pkg::port_checks, 2 * SRAMS));
+    errors += stch_sram_rule_pkg::violations;
     $display("checked %0d stitched records with %0d cells, %0d partner records, %0d ring bytes, %0d register reads, %0d settings changes",
              checked_stitched, checked_cells, checked_partner, checked_ring_bytes, checked_reads, checked_changes);
+    $display("checked %0d BIST_EN changes at SRAM ports, and left %0d in core reset unjudged",
+             stch_sram_rule_pkg::changes_judged, stch_sram_rule_pkg::changes_in_reset);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -155,6 +163,12 @@ module stch_tb;
     end
     $finish;
   endtask
+
+  // SRAM enable rule, checked in the SRAM model. Verilator 5.046 drops an
+  // always_comb or assign that drives a package variable, so an event
+  // control drives it instead.
+  always @(core_rst_n)
+    stch_sram_rule_pkg::core_in_reset = !core_rst_n;
 
   // ==========================================================================
   // Clocks
