@@ -117,7 +117,7 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-gds: eco
+gds: fill
 
 # ----------------------------------------------------------------------------
 # Repair on the routed database
@@ -179,6 +179,18 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SRAM_INPUTS=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Metal and Activ fill on the kit's filler datatypes, added to the GDS alone.
+# The database keeps no fill, so the extraction does not see it.
+.PHONY: fill
+fill: eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final_fill.gds
+
+$(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final_fill.gds: $(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final.gds flow/fill/fill.py
+	$(PYTHON_EXE) flow/fill/fill.py $< $@ stch 4 || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, because with
@@ -189,7 +201,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # which the chip's own clock tree replaces.
 VIEW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/views
 
-views: eco
+views: eco fill
 	mkdir -p $(VIEWS) $(VIEW_RESULTS)
 	for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final.def; do \
 	  ln -sfn $(ECO_RESULTS)/$$file $(VIEW_RESULTS)/$$file || exit 1; \
@@ -200,7 +212,7 @@ views: eco
 	  cp $(VIEW_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
 	done
 	cp $(VIEW_RESULTS)/stch.lef       $(VIEWS)/stch.lef
-	cp $(ECO_RESULTS)/6_final.gds     $(VIEWS)/stch.gds
+	cp $(ECO_RESULTS)/6_final_fill.gds $(VIEWS)/stch.gds
 	cp $(ECO_RESULTS)/6_final.v       $(VIEWS)/stch.v
 	cp $(ECO_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc

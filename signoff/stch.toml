@@ -22,19 +22,20 @@ variant = "eco"
 [files]
 synth = "$work/results/ihp-sg13g2/stch/base/1_2_yosys.v"
 odb   = "$work/results/ihp-sg13g2/stch/$variant/6_final.odb"
-gds   = "$work/results/ihp-sg13g2/stch/$variant/6_final.gds"
+gds   = "$work/results/ihp-sg13g2/stch/$variant/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Layout decks
 # ----------------------------------------------------------------------------
-# The kit's main rules (back end, front end, wells) run on every sign-off run.
-# Its extra rules are left out, as a release of a block over 10,000 cells
-# leaves them out: two of their parts (the remaining front-end rules and the
-# latch-up rules) run flat on one thread and did not finish within a session
-# on this layout (runs: first whole sign-off run, run 8's layout). The README
-# lists them as not run.
+# The kit's main rules (back end, front end, wells) and its density rules run
+# on every sign-off run, on the GDS with fill (make fill). Its extra rules are
+# left out, as a release of a block over 10,000 cells leaves them out: two of
+# their parts (the remaining front-end rules and the latch-up rules) run flat
+# on one thread and did not finish within a session on this layout (runs:
+# first whole sign-off run, run 8's layout). The README lists them as not run.
 [decks]
 extra_rules = false
+density     = true
 
 # ----------------------------------------------------------------------------
 # Memories
