@@ -515,3 +515,57 @@ recovery slack on the core reset tree by rerouting alone.
                         miss); the leaf net above takes the double width
                         rule; setup repair then runs again
    ==================== =========================================================
+
+11. Fill
+========
+
+Metal and Activ fill are added to the hand-off GDS alone (``make fill``,
+``flow/fill/fill.py``), in the top cell, on the kit's filler datatype. The
+database holds no fill, so the extraction and the timing that sign-off reads
+do not include the fill's coupling capacitance. Each layer is cut into pieces
+of 1 to 4.58 um, 0.42 um apart, over the area that is free of its keep-outs,
+as listed below.
+
+.. table:: Fill rules
+
+   ============ ================================================================
+   Layer        Where fill goes
+   ============ ================================================================
+   Metal1       over filler cells only, 0.42 um from drawn metal
+   Metal2, 3, 5 0.6 um from drawn metal, pins and via pads, off the SRAMs
+   Metal4       1.0 um from drawn metal, off the SRAMs, whose supply pins run
+                on Metal4
+   Activ        outside every cell and SRAM outline, at the kit's spacing to
+                Activ, Cont, GatPoly, NWell, nBuLay and the transistor marker
+   GatPoly      none, since the cells alone give 19.4% against the kit's 15%
+   ============ ================================================================
+
+The clearances above the kit's 0.42 um keep the coupling to signal wires
+down and still leave every 800 um window over the kit's minimum. The table
+below gives the global densities that the kit's density rules print for run
+15's layout, without fill (the rules run alone on its GDS) and with fill
+(sign-off's density check, run 17).
+
+.. table:: Global density of run 15's layout
+
+   ========== =========== ========== ============
+   Layer      Without     With fill  Kit's range
+   ========== =========== ========== ============
+   Activ      31.41%      35.04%     35 to 55%
+   GatPoly    19.43%      19.43%     15% at least
+   Metal1     26.29%      43.37%     35 to 60%
+   Metal2     20.93%      43.97%     35 to 60%
+   Metal3     24.34%      47.76%     35 to 60%
+   Metal4     22.05%      46.12%     35 to 60%
+   Metal5     10.09%      42.72%     35 to 60%
+   ========== =========== ========== ============
+
+Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
+cells with almost no Activ, and only 0.31 mm2 of the core lies outside every
+cell outline, so a change to the rows or the border can take it under 35%.
+The cure is more Activ in the rows, such as decap cells placed before
+detailed routing, which needs a new routed database. The lowest metal
+windows lie over the SRAMs, which take no fill. The kit's rules report only
+windows that fail and found none; an estimate outside the flow in the same
+800 um windows put the lowest at 27.9% (Metal2) and 28.2% (Metal5), against
+the kit's 25%.
