@@ -122,11 +122,11 @@ project's SRAM model, which wraps the kit's behavioural core with one check
 per port, so it runs unchanged on the RTL and on flat netlists. A change seen
 while the bench holds ``core_rst_n`` low is counted and not judged, because
 the core reset clears ``BIST_EN`` and the enables together. Only the BIST run
-changes ``BIST_EN`` (352 changes judged, 32 in reset). The bench fails when
-fewer than 32 ports carry the check. ``make sram-rule-case`` builds the BIST
-run with the function enable of left queue SRAM 1 stuck at 1
-(``tests/cases/sram_function_enable_stuck.patch``), which must end in
-``BENCH FAIL`` with errors at that SRAM alone.
+changes ``BIST_EN`` (352 changes judged and 32 in reset in run 17's
+sign-off). The bench fails when fewer than 32 ports carry the check.
+``make sram-rule-case`` builds the BIST run with the function enable of left
+queue SRAM 1 stuck at 1 (``tests/cases/sram_function_enable_stuck.patch``),
+which must end in ``BENCH FAIL`` with errors at that SRAM alone.
 
 After a change of D or of a lag made by one ring write, the first record under
 the new settings must be seen exactly 3D - 1 edges after the last record under

@@ -1,0 +1,81 @@
+.. ============================================================================
+.. fill.rst : fill, density rules and the SRAM enable check on run 15
+.. ============================================================================
+
+==========================================================
+Run 17: fill and density rules on run 15's layout
+==========================================================
+
+1. Run
+======
+
+Run 17 is run 15's hand-off database with three changes that leave the
+database as it is. Metal and Activ fill are added to its GDS
+(``flow/fill/fill.py``, commit ``ba21e60``), and sign-off reads the filled
+GDS and runs the kit's density rules. The bench's SRAM model checks the
+datasheet's enable rule at each ``BIST_EN`` change (commit ``e0319a4``). The
+timing views are written from the constraints without their driving cells
+(commit ``1c6cd26``). A clone of commit ``ba21e60`` read run 15's flow
+folder, streamed the fill with the Makefile's command (2 min 5 s, 4
+processes) and ran the sign-off command whole with ``--record`` on 6
+threads (37 minutes). The project's own checks read only the database and
+netlist, which are run 15's, so they were not run again.
+
+2. Fill
+=======
+
+Before the fill, the kit's density rules run alone on run 15's GDS (22 min
+36 s) found the global Activ density at 31.41% and the global Metal1 to
+Metal5 densities at 10.09% to 26.29%, all under the kit's 35%, and 94 local
+metal windows under 25%. The fill rules are given in the floorplan and power
+grid description, section 11. A first version of the script took the via
+cells of the GDS for macros and placed fill over via pads, and the kit's
+deck found 19,479 markers on Metal2, Metal4 and Metal5 in a scratch run.
+It was corrected before this run.
+
+.. table:: Densities of run 17, printed by sign-off's density rules
+
+   ========== ========== ==========
+   Layer      Density    Kit's range
+   ========== ========== ==========
+   Activ      35.04%     35 to 55%
+   GatPoly    19.43%     15% at least
+   Metal1     43.37%     35 to 60%
+   Metal2     43.97%     35 to 60%
+   Metal3     47.76%     35 to 60%
+   Metal4     46.12%     35 to 60%
+   Metal5     42.72%     35 to 60%
+   TopMetal1  57.61%     25 to 70%
+   TopMetal2  57.26%     25 to 70%
+   ========== ========== ==========
+
+3. Sign-off
+===========
+
+.. table:: Sign-off of run 17 (whole run, ``--record``)
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   verdict                       SIGNOFF PASS, 28 checks passed
+   DRC                           the kit's main rules and density rules, 590
+                                 rules, no marker, 2,102 s; GDS matches the
+                                 database (0 missing shapes, 0 cells differ)
+   LVS                           10 of 10, 712,455 instances, 49,819 nets and
+                                 1,344 ports compared, 2,268 s
+   mutants                       29 of 30 and 19 of 20 caught; survivors 12
+                                 and 92; mutant 93 caught by ``test=bist``
+   bench, gate level             12 of 12, 16 of 16
+   setup, hold, recovery         +0.042 ns, +0.058 ns, +1.312 ns, as run 15
+   electrical, power, IR         met; 310.33 mW; 0.66%, as run 15
+   ============================= =============================================
+
+``runs/signoff.csv`` from this run holds the same 18 figures as run 15's.
+
+4. Open
+=======
+
+Activ meets its global minimum by 0.04 points, with no free area left
+outside the cell outlines. The sign-off extraction does not include the
+fill, so the fill's coupling capacitance is not in the timing; its effect on
+the +0.042 ns setup margin was not estimated. GatPoly has no fill.

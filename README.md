@@ -11,34 +11,37 @@ two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
 ![Routed block](doc/stch_routed.png)
 
-The picture is the hand-off GDS of run 15 with the TopMetal supply grid
-hidden (`make layout-image-final`).
+The picture is the routed GDS of run 15 before fill, with the TopMetal
+supply grid hidden (`make layout-image-final`).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on run 15 (28 checks passed).
+The sign-off command gives **SIGNOFF PASS** on run 17, which is run 15's
+layout with metal and Activ fill in its GDS, judged with the kit's density
+rules as well (28 checks passed).
 The project's trunk width check fails at pin tapers and one short segment,
 so the specification's trunk rule stays open. The RTL is frozen at
 commit `d876bab` with the pin order of `flow/pin_order.txt` (integration
 notes, RTL freeze).
 
-The figures below come from run 15 (`runs/final_round.rst`). It took run
-12's layout through repair rounds one to three, a rebuild from an empty
-build folder of the flow of commit `2f16585`, and then ran the final
-repair round of commit `3d6a730` (the current flow; later commits change
-only records and this README), with the hand-off views written. No clean rebuild of the current flow was
-run. The sign-off command ran whole on it with `--record`
-(`runs/signoff.csv` is from this run), and the project's checks ran beside
-it (`make signoff`). Each run has a record in `runs/`; `signoff/pending`
-lists what is open.
+The layout figures below come from run 15 (`runs/final_round.rst`). It took
+run 12's layout through repair rounds one to three, a rebuild from an empty
+build folder of the flow of commit `2f16585`, and then ran the final repair
+round of commit `3d6a730`, with the hand-off views written; the project's
+checks ran beside its sign-off run (`make signoff`). Run 17
+(`runs/fill.rst`) added the fill of commit `ba21e60` to run 15's GDS and ran
+the sign-off command whole with `--record` (`runs/signoff.csv` is from this
+run), with the bench's SRAM enable rule check of commit `e0319a4`. Later
+commits change only records and this README. Each run has a record in
+`runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 15 whole sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 17 whole sign-off |
 | Throughput | 100% | 100.00% | sign-off bench, `test=workload` |
-| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16 | run 15 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; survivors 12, 92, 93 reach no port check (verification document) | run 15 sign-off |
-| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 15 sign-off |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 17 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 17 sign-off |
+| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 17 sign-off |
 | Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
 | Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 15 |
 | Setup, slow corner | 0 | +0.042 ns | run 15 sign-off |
@@ -49,8 +52,9 @@ lists what is open.
 | SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 15 |
 | Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 15 |
 | Trunk width | 2x minimum above leaves | 1 segment of 1.04 um at minimum width, 3,560 pin tapers (open) | `make check-trunk-width`, run 15 |
-| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 | run 15 sign-off |
-| DRC, the kit's main rules | 0 | 0 markers (back end, front end, wells); extra rules not run, see below | run 15 sign-off |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 17 sign-off |
+| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 17 sign-off |
+| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 42.72% to 47.76% | run 17 sign-off |
 | Power at the full-occupancy workload | | 310.33 mW at typical | run 15 sign-off |
 | Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 15 sign-off |
 | Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.8%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 15 |
@@ -59,7 +63,8 @@ lists what is open.
 | Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 15 |
 
 DRC: the sign-off command runs the kit's main rules (back end, front end,
-wells) and, unless told otherwise, its extra rules. On this block two parts
+wells), its density rules where configured, and, unless told otherwise, its
+extra rules. On this block two parts
 of the extra rules (the remaining front-end rules and the latch-up rules)
 run flat on one thread each and did not finish within a session on run 8's
 layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
@@ -67,14 +72,10 @@ layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
 of a block over 10,000 cells does; **the kit's extra rules are not run on
 this block**. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
-all), and on runs 12 to 15. The kit's density rules (`[decks] density`) are not part of the
-configuration either: the flow draws no metal or active fill, only filler
-cells, and a probe run with them on run 11 found the global Activ and
-Metal1 to Metal5 densities under 35% and the local Metal1 to Metal5
-coverage under 25% in 10 to 32 windows of 800 x 800 um a layer
-(`runs/whole_signoff.rst`). The stock flow's metal fill, tried on a copy,
-kept LVS and the main rules clean but left every global density under 35%;
-density fill is open.
+all), and on runs 12 to 17. The density rules (`[decks] density`) run on
+the GDS with the project's metal and Activ fill (`make fill`), which is
+added to the GDS alone, so the extraction that sign-off times does not see
+it. Activ meets its global minimum of 35% by 0.04 points.
 
 What is closed: the specification, interface and review documents, the
 full-size RTL and its freeze, the reference model and bench, constraints for
@@ -82,12 +83,13 @@ both modes, the flow from synthesis to GDS with scan chains, clock tree,
 power grid and a repair stage of four rounds on the routed database, the
 hand-off views, the project's own checks with their failing cases, a whole
 sign-off run and its record, setup, hold and the electrical limits at every corner, the SRAM clock
-advance, DRC on the kit's main rules, and CI.
-What is open: the trunk width at pin tapers and one segment, and density
-fill. The kit's extra DRC rules are not run. No clean rebuild of the
-current flow has been run; run 15 reused run 12's first three repair
-rounds, which the current flow runs unchanged. Flat timing across a
-hierarchy does not apply, because the block is one flat level.
+advance, metal and Activ fill with DRC on the kit's main and density rules,
+the SRAM datasheet's enable rule in the bench, and CI.
+What is open: the trunk width at pin tapers and one segment. The kit's extra
+DRC rules are not run. The clean rebuild of the current flow (run 16,
+`runs/second_rebuild.rst`) has not finished: its base layout and first repair round came out identical to run 12's, and it was
+stopped at the end of the session before the later rounds. Flat timing
+across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
 
@@ -106,7 +108,9 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
 | `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco, the last the hand-off) |
-| `make views` | the hand-off views in `build/views` |
+| `make fill` | metal and Activ fill added to the hand-off GDS (`6_final_fill.gds`), which sign-off reads |
+| `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
+| `make sram-rule-case` | the BIST run on an RTL copy with one SRAM function enable stuck at 1, which must fail the SRAM enable rule |
 | `make signoff` | every stage to GDS from a clean checkout, the views, the sign-off command and, beside it, the project's checks (clock tree, final layout, scan shift, four-state), then supply electromigration |
 
 ## Layout of the repository
