@@ -314,7 +314,7 @@ exactly one more run.
 
 The mutant check, ``signoff run signoff/stch.toml --only coverage,mutants``,
 catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
-with 99.7% of lines and 99.5% of branches covered (203.8 s, 3 threads). The
+with 99.7% of lines and 99.5% of branches covered (run 17's sign-off). The
 two survivors are listed below with the reason why no check at the ports
 reaches them. Mutant 93 (the function enable of one SRAM collar stuck at 1)
 survived the bench until the SRAM enable rule check was added, and
