@@ -190,6 +190,22 @@ fill: eco
 $(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final_fill.gds: $(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final.gds flow/fill/fill.py
 	$(PYTHON_EXE) flow/fill/fill.py $< $@ stch 4 || { rm -f $@; exit 1; }
 
+# Setup at slow on the hand-off database, extracted without fill and with the
+# fill tied to ground, an upper bound of the fill's effect
+.PHONY: fill-timing
+FILL_TIMING = $(CURDIR)/build/fill_timing
+
+fill-timing: fill
+	mkdir -p $(FILL_TIMING)
+	$(PYTHON_EXE) flow/fill/fill_boxes.py $(ECO_RESULTS)/6_final_fill.gds $(FILL_TIMING)/boxes.txt
+	FILL_TIMING_DB=$(ECO_RESULTS)/6_final.odb FILL_TIMING_SDC=constraints/stch_func.sdc FILL_TIMING_OUT=$(FILL_TIMING) \
+	  FILL_TIMING_BOXES= openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/fill/fill_timing.tcl \
+	  > $(FILL_TIMING)/none.log 2>&1
+	FILL_TIMING_DB=$(ECO_RESULTS)/6_final.odb FILL_TIMING_SDC=constraints/stch_func.sdc FILL_TIMING_OUT=$(FILL_TIMING) \
+	  FILL_TIMING_BOXES=$(FILL_TIMING)/boxes.txt openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  flow/fill/fill_timing.tcl > $(FILL_TIMING)/fill.log 2>&1
+	@grep -h "^fill_timing" $(FILL_TIMING)/none.log $(FILL_TIMING)/fill.log
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

@@ -522,7 +522,7 @@ recovery slack on the core reset tree by rerouting alone.
 Metal and Activ fill are added to the hand-off GDS alone (``make fill``,
 ``flow/fill/fill.py``), in the top cell, on the kit's filler datatype. The
 database holds no fill, so the extraction and the timing that sign-off reads
-do not include the fill's coupling capacitance. Each layer is cut into pieces
+do not include the fill's coupling capacitance (see the end of this section). Each layer is cut into pieces
 of 1 to 4.58 um, 0.42 um apart, over the area that is free of its keep-outs,
 as listed below.
 
@@ -569,3 +569,13 @@ windows lie over the SRAMs, which take no fill. The kit's rules report only
 windows that fail and found none; an estimate outside the flow in the same
 800 um windows put the lowest at 27.9% (Metal2) and 28.2% (Metal5), against
 the kit's 25%.
+
+The extraction cannot model floating fill. ``make fill-timing`` bounds its
+effect instead: it extracts the hand-off database once without fill and once
+with the fill tied to ground, scales both by the slow corner's 12%, and
+times the register and SRAM endpoints at slow. Without fill it gives the
+sign-off figure (+0.042 ns on run 17). With the fill grounded the worst
+setup slack is -0.197 ns (``u_match.compare_tag_error[7]``), and wire
+capacitance on the paths rises by 10 to 25%. Floating fill couples less than
+grounded fill, so the true loss lies between 0 and 0.24 ns, and setup with
+fill is not closed.

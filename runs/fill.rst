@@ -76,6 +76,26 @@ It was corrected before this run.
 =======
 
 Activ meets its global minimum by 0.04 points, with no free area left
-outside the cell outlines. The sign-off extraction does not include the
-fill, so the fill's coupling capacitance is not in the timing; its effect on
-the +0.042 ns setup margin was not estimated. GatPoly has no fill.
+outside the cell outlines. GatPoly has no fill.
+
+The sign-off extraction does not include the fill. ``make fill-timing``
+(commit after ``d287dcf``, 2 threads, 4 min 10 s) extracted run 15's database
+without fill and with the fill tied to ground, an upper bound of its effect,
+and timed the register endpoints at slow.
+
+.. table:: Setup at slow, register and SRAM endpoints
+
+   ======================== ============ =====================================
+   Extraction               Worst slack  Endpoint
+   ======================== ============ =====================================
+   without fill             +0.042 ns    ``u_right_memory.g_slot[2]`` read
+                                         register, as sign-off
+   fill tied to ground      -0.197 ns    ``u_match.compare_tag_error[7]``
+   ======================== ============ =====================================
+
+Along the scan enable tree, for example, the wire capacitance of each net
+rose by 10 to 25% (0.366 to 0.462 pF on ``fanout11432``). Floating fill
+couples less than grounded fill, so the loss lies between 0 and 0.24 ns.
+Setup with fill is open. Keeping fill off the layers next to critical nets,
+or a wider clearance, would reduce it, at the cost of density over the
+SRAMs.

@@ -85,8 +85,10 @@ hand-off views, the project's own checks with their failing cases, a whole
 sign-off run and its record, setup, hold and the electrical limits at every corner, the SRAM clock
 advance, metal and Activ fill with DRC on the kit's main and density rules,
 the SRAM datasheet's enable rule in the bench, and CI.
-What is open: the trunk width at pin tapers and one segment. The kit's extra
-DRC rules are not run. The clean rebuild of the current flow (run 16,
+What is open: the trunk width at pin tapers and one segment, and setup with
+the fill's capacitance, which the sign-off extraction does not see; with the
+fill tied to ground, an upper bound, setup at slow is -0.197 ns
+(`make fill-timing`, run 17). The kit's extra DRC rules are not run. The clean rebuild of the current flow (run 16,
 `runs/second_rebuild.rst`) has not finished: its base layout and first repair round came out identical to run 12's, and it was
 stopped at the end of the session before the later rounds. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
@@ -109,6 +111,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
 | `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco, the last the hand-off) |
 | `make fill` | metal and Activ fill added to the hand-off GDS (`6_final_fill.gds`), which sign-off reads |
+| `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
 | `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
 | `make sram-rule-case` | the BIST run on an RTL copy with one SRAM function enable stuck at 1, which must fail the SRAM enable rule |
 | `make signoff` | every stage to GDS from a clean checkout, the views, the sign-off command and, beside it, the project's checks (clock tree, final layout, scan shift, four-state), then supply electromigration |
