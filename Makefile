@@ -432,7 +432,7 @@ check-supply-em-case:
 # The electromigration check follows the sign-off run, whose workload power
 # it reads.
 SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
-                 scan-shift scan-shift-case four-state-final
+                 scan-shift scan-shift-case four-state-final fill-timing
 SIGNOFF_AFTER  = check-supply-em check-supply-em-case
 
 signoff: views

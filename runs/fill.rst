@@ -79,7 +79,7 @@ Activ meets its global minimum by 0.04 points, with no free area left
 outside the cell outlines. GatPoly has no fill.
 
 The sign-off extraction does not include the fill. ``make fill-timing``
-(commit after ``d287dcf``, 2 threads, 4 min 10 s) extracted run 15's database
+(commit ``c797b9b``, 2 threads, 4 min 10 s) extracted run 15's database
 without fill and with the fill tied to ground, an upper bound of its effect,
 and timed the register endpoints at slow.
 
