@@ -32,7 +32,9 @@ checks ran beside its sign-off run (`make signoff`). Run 17
 (`runs/fill.rst`) added the fill of commit `ba21e60` to run 15's GDS and ran
 the sign-off command whole with `--record` (`runs/signoff.csv` is from this
 run), with the bench's SRAM enable rule check of commit `e0319a4`. Later
-commits change only records and this README. Each run has a record in
+commits add the fill timing estimate (`make fill-timing`, commit `c797b9b`)
+and change records, `signoff/pending` and this README; none changes the
+layout, the fill or the sign-off configuration. Each run has a record in
 `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
@@ -90,7 +92,7 @@ the fill's capacitance, which the sign-off extraction does not see; with the
 fill tied to ground, an upper bound, setup at slow is -0.197 ns
 (`make fill-timing`, run 17). The kit's extra DRC rules are not run. The clean rebuild of the current flow (run 16,
 `runs/second_rebuild.rst`) has not finished: its base layout and first repair round came out identical to run 12's, and it was
-stopped at the end of the session before the later rounds. Flat timing
+stopped before the later rounds. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
