@@ -182,13 +182,23 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # Fill
 # ----------------------------------------------------------------------------
 # Metal and Activ fill on the kit's filler datatypes, added to the GDS alone.
-# The database keeps no fill, so the extraction does not see it.
+# The database keeps no fill, so the extraction does not see it. Metal fill
+# keeps clear of the wires of nets on setup paths within 0.8 ns of a miss at
+# slow, and of the clock nets to their registers, since fill over and beside
+# them costs up to 0.24 ns (make fill-timing, run 17).
 .PHONY: fill
 fill: eco
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final_fill.gds
 
-$(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final_fill.gds: $(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final.gds flow/fill/fill.py
-	$(PYTHON_EXE) flow/fill/fill.py $< $@ stch 4 || { rm -f $@; exit 1; }
+CRITICAL_SLACK_NS = 0.8
+
+$(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final_fill.gds: $(WORK_HOME)/results/ihp-sg13g2/stch/%/6_final.gds \
+                                                        flow/fill/fill.py flow/fill/critical_wires.tcl
+	CRITICAL_DB=$(@D)/6_final.odb CRITICAL_SPEF=$(@D)/6_final.spef CRITICAL_SDC=constraints/stch_func.sdc \
+	  CRITICAL_OUT=$(@D)/critical_wires.txt CRITICAL_SLACK_NS=$(CRITICAL_SLACK_NS) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/fill/critical_wires.tcl > $(@D)/critical_wires.log 2>&1
+	grep "^critical_wires" $(@D)/critical_wires.log
+	$(PYTHON_EXE) flow/fill/fill.py $< $@ stch 4 $(@D)/critical_wires.txt || { rm -f $@; exit 1; }
 
 # Setup at slow on the hand-off database, extracted without fill and with the
 # fill tied to ground, an upper bound of the fill's effect

@@ -2,10 +2,12 @@
 # ============================================================================
 # fill.py : metal and Activ fill of the block's GDS
 # ============================================================================
-# Usage: fill.py IN.gds OUT.gds TOP [PROCESSES]
+# Usage: fill.py IN.gds OUT.gds TOP [PROCESSES [CRITICAL]]
 #
 # Fill shapes go on the kit's filler datatype, in the top cell itself. Each
-# layer is filled in a process of its own, each single-threaded.
+# layer is filled in a process of its own, each single-threaded. CRITICAL
+# lists wire segments (layer and corners in nanometres) that the metal fill
+# keeps clear of, on their own layer and on the two layers above and below.
 import multiprocessing
 import sys
 import time
@@ -49,6 +51,12 @@ METALS = {
     "Metal4": (50, 1.0,  1.0),
     "Metal5": (67, 0.6,  0.6),
 }
+
+# Clearance of metal fill to critical wires (um), on their own layer and on
+# the two layers above and below, where fill would sit over or under the wire
+CRITICAL_SAME_UM     = 2.0
+CRITICAL_ADJACENT_UM = 1.0
+METAL_ORDER          = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Activ fill: kit spacing (um) to each layer that it must clear
 # GatPoly gets no fill. The cells alone meet its global minimum, and Activ
@@ -126,8 +134,32 @@ def pieces(free, die, gap, rows=True):
     return cut - cut.interacting(faults)
 
 
+def critical_wires(path, name):
+    """Keep-out around the critical wires on the layer name and next to it."""
+    region = db.Region()
+    if path is None:
+        return region
+    position = METAL_ORDER.index(name)
+    same = db.Region()
+    adjacent = db.Region()
+    with open(path) as wires:
+        for line in wires:
+            layer, x1, y1, x2, y2 = line.split()
+            if layer not in METAL_ORDER:
+                continue
+            box = db.Box(int(x1), int(y1), int(x2), int(y2))
+            distance = abs(METAL_ORDER.index(layer) - position)
+            if distance == 0:
+                same.insert(box)
+            elif distance <= 2:
+                adjacent.insert(box)
+    region += same.sized(um(CRITICAL_SAME_UM))
+    region += adjacent.sized(um(CRITICAL_ADJACENT_UM))
+    return region
+
+
 def fill_job(job):
-    name, source, top_name = job
+    name, source, top_name, critical = job
     start = time.time()
     layout = db.Layout()
     layout.read(source)
@@ -146,6 +178,7 @@ def fill_job(job):
             keepout += outlines(top, is_logic).sized(um(clearance))
         keepout += drawn(layout, top, [TRANS], []).sized(um(TRANS_UM))
         keepout += drawn(layout, top, [(number, NOFILL), NO_METAL_FILL], [])
+        keepout += critical_wires(critical, name)
         fillable = die - keepout
         placed = pieces(fillable, die, gap)
         layer = (number, FILLER)
@@ -170,12 +203,15 @@ def fill_job(job):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit("usage: fill.py IN.gds OUT.gds TOP [PROCESSES]")
+    if len(sys.argv) not in (4, 5, 6):
+        sys.exit("usage: fill.py IN.gds OUT.gds TOP [PROCESSES [CRITICAL]]")
     source, target, top_name = sys.argv[1:4]
-    processes = min(int(sys.argv[4]) if len(sys.argv) == 5 else PROCESSES_MAX, PROCESSES_MAX)
+    processes = min(int(sys.argv[4]) if len(sys.argv) >= 5 else PROCESSES_MAX, PROCESSES_MAX)
+    critical = sys.argv[5] if len(sys.argv) == 6 else None
+    if critical is not None and not open(critical).readline():
+        sys.exit(f"fill.py: no critical wire in {critical}")
 
-    jobs = [(name, source, top_name) for name in ["Activ", *METALS]]
+    jobs = [(name, source, top_name, critical) for name in ["Activ", *METALS]]
     with multiprocessing.get_context("spawn").Pool(processes) as pool:
         results = pool.map(fill_job, jobs, chunksize=1)
 
