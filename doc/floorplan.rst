@@ -535,16 +535,23 @@ as listed below.
    Metal2, 3, 5 0.6 um from drawn metal, pins and via pads, off the SRAMs
    Metal4       1.0 um from drawn metal, off the SRAMs, whose supply pins run
                 on Metal4
+   Metal1 to 5  2.0 um from critical wires on the same layer and 1.0 um from
+                those on the two layers above and below
    Activ        outside every cell and SRAM outline, at the kit's spacing to
                 Activ, Cont, GatPoly, NWell, nBuLay and the transistor marker
    GatPoly      none, since the cells alone give 19.4% against the kit's 15%
    ============ ================================================================
 
-The clearances above the kit's 0.42 um keep the coupling to signal wires
-down and still leave every 800 um window over the kit's minimum. The table
+Critical wires are those of every net on a setup path at slow (extraction
+raised by 12%) within 0.8 ns of a miss, up to 50 paths an endpoint, and of
+the clock nets from the root to the registers and SRAMs at both ends of
+those paths (``flow/fill/critical_wires.tcl``; on run 15's layout 2,426
+paths, 1,860 nets and 14,523 wire segments). The clearances above the kit's
+0.42 um keep the coupling to signal wires down and still leave every 800 um
+window over the kit's minimum. The table
 below gives the global densities that the kit's density rules print for run
 15's layout, without fill (the rules run alone on its GDS) and with fill
-(sign-off's density check, run 17).
+(sign-off's density check, run 18).
 
 .. table:: Global density of run 15's layout
 
@@ -553,11 +560,11 @@ below gives the global densities that the kit's density rules print for run
    ========== =========== ========== ============
    Activ      31.41%      35.04%     35 to 55%
    GatPoly    19.43%      19.43%     15% at least
-   Metal1     26.29%      43.37%     35 to 60%
-   Metal2     20.93%      43.97%     35 to 60%
-   Metal3     24.34%      47.76%     35 to 60%
-   Metal4     22.05%      46.12%     35 to 60%
-   Metal5     10.09%      42.72%     35 to 60%
+   Metal1     26.29%      41.79%     35 to 60%
+   Metal2     20.93%      41.73%     35 to 60%
+   Metal3     24.34%      45.50%     35 to 60%
+   Metal4     22.05%      42.40%     35 to 60%
+   Metal5     10.09%      40.41%     35 to 60%
    ========== =========== ========== ============
 
 Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
@@ -566,16 +573,30 @@ cell outline, so a change to the rows or the border can take it under 35%.
 The cure is more Activ in the rows, such as decap cells placed before
 detailed routing, which needs a new routed database. The lowest metal
 windows lie over the SRAMs, which take no fill. The kit's rules report only
-windows that fail and found none; an estimate outside the flow in the same
-800 um windows put the lowest at 27.9% (Metal2) and 28.2% (Metal5), against
-the kit's 25%.
+windows that fail and found none in runs 17 and 18; an estimate outside the
+flow in the same 800 um windows put the lowest of run 17's fill, without the
+critical wire clearance, at 27.9% (Metal2) and 28.2% (Metal5), against the
+kit's 25%. Run 18's windows were not estimated.
 
 The extraction cannot model floating fill. ``make fill-timing`` bounds its
 effect instead: it extracts the hand-off database once without fill and once
 with the fill tied to ground, scales both by the slow corner's 12%, and
 times the register and SRAM endpoints at slow. Without fill it gives the
-sign-off figure (+0.042 ns on run 17). With the fill grounded the worst
-setup slack is -0.197 ns (``u_match.compare_tag_error[7]``), and wire
-capacitance on the paths rises by 10 to 25%. Floating fill couples less than
-grounded fill, so the true loss lies between 0 and 0.24 ns, and setup with
-fill is not closed.
+sign-off figure (+0.042 ns). The table below gives the worst setup slack with
+the fill grounded, on run 15's layout.
+
+.. table:: Setup at slow with the fill tied to ground
+
+   =================================== ============ ================================
+   Fill                                Worst slack  Endpoint
+   =================================== ============ ================================
+   none                                +0.042 ns    ``u_right_memory.g_slot[2]``
+                                                    read register
+   without the critical wire clearance -0.197 ns    ``u_match.compare_tag_error[7]``
+   (run 17)
+   with it (run 18)                    -0.003 ns    ``u_match.compare_tag_error[7]``
+   =================================== ============ ================================
+
+Floating fill couples less than grounded fill, so with the clearance the
+loss from fill lies between 0 and 0.045 ns, and the bound misses by 3 ps.
+Setup with fill is therefore not proven.

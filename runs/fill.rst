@@ -2,9 +2,9 @@
 .. fill.rst : fill, density rules and the SRAM enable check on run 15
 .. ============================================================================
 
-==========================================================
-Run 17: fill and density rules on run 15's layout
-==========================================================
+==============================================================
+Runs 17 and 18: fill and density rules on run 15's layout
+==============================================================
 
 1. Run
 ======
@@ -99,3 +99,50 @@ couples less than grounded fill, so the loss lies between 0 and 0.24 ns.
 Setup with fill is open. Keeping fill off the layers next to critical nets,
 or a wider clearance, would reduce it, at the cost of density over the
 SRAMs.
+
+5. Run 18: fill clear of critical wires
+=======================================
+
+The fill of run 17 lay over and beside the wires of the paths that bind.
+Commit ``c740ee0`` keeps metal fill 2.0 um from the wires of every net on a
+setup path within 0.8 ns of a miss at slow, and 1.0 um from them on the two
+layers above and below, with the clock nets to the registers at both ends
+of those paths (2,426 paths, 1,860 nets, 14,523 segments). Three steps led
+there, each judged by the grounded-fill bound on run 15's layout.
+
+.. table:: Grounded-fill bound of setup at slow, by critical wire set
+
+   ====================================================== ============
+   Critical wires                                         Worst slack
+   ====================================================== ============
+   none (run 17)                                          -0.197 ns
+   worst path of each endpoint within 0.6 ns, same and    -0.022 ns
+   next layer
+   plus the clock nets to the registers at both ends      -0.017 ns
+   plus up to 50 paths an endpoint                        -0.011 ns
+   within 0.8 ns, and two layers above and below (run 18) -0.003 ns
+   ====================================================== ============
+
+The first three rows were scratch runs of the same scripts, before the
+commit. A clone of commit ``c740ee0`` made the fill with the Makefile's rule
+(2 min 32 s), gave the bound with ``make fill-timing`` (+0.042 ns without
+fill, -0.003 ns with it) and ran the sign-off command whole with
+``--record`` on 6 threads.
+
+.. table:: Sign-off of run 18 (whole run, ``--record``)
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   verdict                       SIGNOFF PASS, 28 checks passed
+   DRC                           the kit's main rules and density rules, no
+                                 marker, 2,659 s
+   LVS                           10 of 10, 1,649 s
+   density                       Activ 35.04%, GatPoly 19.43%, Metal1 41.79%,
+                                 Metal2 41.73%, Metal3 45.50%, Metal4 42.40%,
+                                 Metal5 40.41%
+   every other check             as run 17; ``runs/signoff.csv`` unchanged
+   ============================= =============================================
+
+The bound still misses by 3 ps at ``u_match.compare_tag_error[7]``, so setup
+with fill stays open, though floating fill takes less than the bound.

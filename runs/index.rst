@@ -19,7 +19,7 @@ The DRC count is the router's; the first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
 11). ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/stch.toml --record``), not by hand; the committed
-file is that of run 17's whole run.
+file is that of run 18's whole run.
 
 .. table:: Runs
 
@@ -43,4 +43,5 @@ file is that of run 17's whole run.
    15 final_round    GDS, repair   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    16 second_rebuild GDS, round 1 -            -           -             0        -          30,523 -
    17 fill           GDS, fill     +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
+   18 fill           GDS, fill     +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

@@ -16,7 +16,7 @@ supply grid hidden (`make layout-image-final`).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on run 17, which is run 15's
+The sign-off command gives **SIGNOFF PASS** on run 18, which is run 15's
 layout with metal and Activ fill in its GDS, judged with the kit's density
 rules as well (28 checks passed).
 The project's trunk width check fails at pin tapers and one short segment,
@@ -28,22 +28,22 @@ The layout figures below come from run 15 (`runs/final_round.rst`). It took
 run 12's layout through repair rounds one to three, a rebuild from an empty
 build folder of the flow of commit `2f16585`, and then ran the final repair
 round of commit `3d6a730`, with the hand-off views written; the project's
-checks ran beside its sign-off run (`make signoff`). Run 17
-(`runs/fill.rst`) added the fill of commit `ba21e60` to run 15's GDS and ran
-the sign-off command whole with `--record` (`runs/signoff.csv` is from this
-run), with the bench's SRAM enable rule check of commit `e0319a4`. Later
-commits add the fill timing estimate (`make fill-timing`, commit `c797b9b`)
-and change records, `signoff/pending` and this README; none changes the
-layout, the fill or the sign-off configuration. Each run has a record in
+checks ran beside its sign-off run (`make signoff`). Runs 17 and 18
+(`runs/fill.rst`) added metal and Activ fill to run 15's GDS and ran the
+sign-off command whole with `--record`, with the bench's SRAM enable rule
+check of commit `e0319a4`. Run 18 is the hand-off: its fill, of commit
+`c740ee0`, keeps clear of the wires that bind setup, and `runs/signoff.csv`
+is from its run. Later commits change only records, `signoff/pending` and
+this README. Each run has a record in
 `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 17 whole sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 18 whole sign-off |
 | Throughput | 100% | 100.00% | sign-off bench, `test=workload` |
-| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 17 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 17 sign-off |
-| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 17 sign-off |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 18 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 18 sign-off |
+| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 18 sign-off |
 | Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
 | Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 15 |
 | Setup, slow corner | 0 | +0.042 ns | run 15 sign-off |
@@ -54,9 +54,10 @@ layout, the fill or the sign-off configuration. Each run has a record in
 | SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 15 |
 | Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 15 |
 | Trunk width | 2x minimum above leaves | 1 segment of 1.04 um at minimum width, 3,560 pin tapers (open) | `make check-trunk-width`, run 15 |
-| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 17 sign-off |
-| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 17 sign-off |
-| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 42.72% to 47.76% | run 17 sign-off |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 18 sign-off |
+| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 18 sign-off |
+| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 45.50% | run 18 sign-off |
+| Setup at slow with the fill tied to ground (upper bound) | 0 | -0.003 ns, against +0.042 ns without fill (open) | `make fill-timing`, run 18 |
 | Power at the full-occupancy workload | | 310.33 mW at typical | run 15 sign-off |
 | Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 15 sign-off |
 | Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.8%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 15 |
@@ -74,7 +75,7 @@ layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
 of a block over 10,000 cells does; **the kit's extra rules are not run on
 this block**. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
-all), and on runs 12 to 17. The density rules (`[decks] density`) run on
+all), and on runs 12 to 18. The density rules (`[decks] density`) run on
 the GDS with the project's metal and Activ fill (`make fill`), which is
 added to the GDS alone, so the extraction that sign-off times does not see
 it. Activ meets its global minimum of 35% by 0.04 points.
@@ -89,8 +90,9 @@ advance, metal and Activ fill with DRC on the kit's main and density rules,
 the SRAM datasheet's enable rule in the bench, and CI.
 What is open: the trunk width at pin tapers and one segment, and setup with
 the fill's capacitance, which the sign-off extraction does not see; with the
-fill tied to ground, an upper bound, setup at slow is -0.197 ns
-(`make fill-timing`, run 17). The kit's extra DRC rules are not run. The clean rebuild of the current flow (run 16,
+fill tied to ground, an upper bound, setup at slow is -0.003 ns
+(`make fill-timing`, run 18; -0.197 ns in run 17 before the fill kept clear
+of critical wires). The kit's extra DRC rules are not run. The clean rebuild of the current flow (run 16,
 `runs/second_rebuild.rst`) has not finished: its base layout and first repair round came out identical to run 12's, and it was
 stopped before the later rounds. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
