@@ -41,7 +41,7 @@ file is that of run 18's whole run.
    13 final_round    GDS, repair   -0.088 (s/o) -0.12 (s/o) met (s/o)     0        0 (s/o)    30,523 1,036,523
    14 final_round    GDS, repair   +0.040 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,598
    15 final_round    GDS, repair   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
-   16 second_rebuild GDS, round 1 -            -           -             0        -          30,523 -
+   16 second_rebuild GDS, round 2 -            -           -             0        -          30,523 -
    17 fill           GDS, fill     +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    18 fill           GDS, fill     +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

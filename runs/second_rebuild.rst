@@ -33,6 +33,8 @@ route, its DEF and route guides.
                                    and netlist identical
    repair round one  1 h 34 min    log, SPEF and netlist identical
    (eco1)
+   repair round two  1 h 38 min    log, SPEF and netlist identical
+   (eco2)
    ================= ============= ================================================
 
 The stages ran slower than run 12's (global placement 4 min against 2 min
@@ -42,8 +44,8 @@ machine.
 3. Open
 =======
 
-The run had not reached repair rounds two to four, the fill, the views and
-the sign-off run when the session ended, and it was stopped. A clean rebuild
-of the current flow to the sign-off verdict is still open. The stages that
-it reached repeat run 12's exactly, and round four of run 15 ran on 8
-threads from run 12's round three.
+Repair rounds three and four, the fill, the views and the sign-off run had
+not finished when these figures were taken. A clean rebuild of the current
+flow to the sign-off verdict is still open. The stages that it reached
+repeat run 12's exactly, and round four of run 15 ran on 8 threads from run
+12's round three.

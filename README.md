@@ -93,8 +93,9 @@ the fill's capacitance, which the sign-off extraction does not see; with the
 fill tied to ground, an upper bound, setup at slow is -0.003 ns
 (`make fill-timing`, run 18; -0.197 ns in run 17 before the fill kept clear
 of critical wires). The kit's extra DRC rules are not run. The clean rebuild of the current flow (run 16,
-`runs/second_rebuild.rst`) has not finished: its base layout and first repair round came out identical to run 12's, and it was
-stopped before the later rounds. Flat timing
+`runs/second_rebuild.rst`) has not finished: its base layout and first two repair rounds came out identical to run
+12's, and rounds three and four, the fill and the sign-off run had not
+finished. Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
 ## Tools
