@@ -69,7 +69,7 @@ check-floorplan-cases: global-place
 # The floorplan, grid, TopMetal2 spacing, layer and chain checks again on
 # the hand-off database, with the final utilization ceiling
 check-final-layout:
-	CHECK_FLOORPLAN_DB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_STAGE=final \
+	CHECK_FLOORPLAN_DB=$(FINAL_RESULTS)/6_final.odb CHECK_FLOORPLAN_STAGE=final \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_final_layout
 
 # Too many cells must break the ceiling
@@ -179,6 +179,36 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SRAM_INPUTS=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
+# Clock trunk widths at the pins
+# ----------------------------------------------------------------------------
+# The detailed router narrows the double-width clock trunks to minimum width
+# near each pin it reaches. flow/widen_tapers.tcl widens those segments and
+# the router's minimum-area patches on trunk nets again on the final round's
+# database, where the kit's Metal(n) spacing rules allow, as a metal-only
+# ECO; the flow's final report then extracts again and streams the GDS.
+# Variant trunk is the hand-off.
+TRUNK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/trunk
+FINAL_RESULTS := $(TRUNK_RESULTS)
+
+.PHONY: trunk
+trunk: eco
+	$(MAKE) --no-print-directory $(TRUNK_RESULTS)/6_final.gds
+
+$(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl flow/widen_tapers.py
+	mkdir -p $(TRUNK_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk
+	FLOW_HOME=$(FLOW_HOME) WIDEN_DB_IN=$(ECO_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_1_fill.odb \
+	  WIDEN_DIR=$(TRUNK_RESULTS)/widen openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  flow/widen_tapers.tcl > $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk/6_0_widen.log 2>&1 || \
+	  { tail -n 20 $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk/6_0_widen.log; exit 1; }
+	grep -h "widen_tapers" $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk/6_0_widen.log
+	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(TRUNK_RESULTS)/1_2_yosys.v
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=trunk do-6_report do-gds
+	test -s $@
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Metal and Activ fill on the kit's filler datatypes, added to the GDS alone.
@@ -187,8 +217,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # slow, and of the clock nets to their registers, since fill over and beside
 # them costs up to 0.24 ns (make fill-timing, run 17).
 .PHONY: fill
-fill: eco
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final_fill.gds
+fill: trunk
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final_fill.gds
 
 CRITICAL_SLACK_NS = 0.8
 
@@ -207,11 +237,11 @@ FILL_TIMING = $(CURDIR)/build/fill_timing
 
 fill-timing: fill
 	mkdir -p $(FILL_TIMING)
-	$(PYTHON_EXE) flow/fill/fill_boxes.py $(ECO_RESULTS)/6_final_fill.gds $(FILL_TIMING)/boxes.txt
-	FILL_TIMING_DB=$(ECO_RESULTS)/6_final.odb FILL_TIMING_SDC=constraints/stch_func.sdc FILL_TIMING_OUT=$(FILL_TIMING) \
+	$(PYTHON_EXE) flow/fill/fill_boxes.py $(FINAL_RESULTS)/6_final_fill.gds $(FILL_TIMING)/boxes.txt
+	FILL_TIMING_DB=$(FINAL_RESULTS)/6_final.odb FILL_TIMING_SDC=constraints/stch_func.sdc FILL_TIMING_OUT=$(FILL_TIMING) \
 	  FILL_TIMING_BOXES= openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/fill/fill_timing.tcl \
 	  > $(FILL_TIMING)/none.log 2>&1
-	FILL_TIMING_DB=$(ECO_RESULTS)/6_final.odb FILL_TIMING_SDC=constraints/stch_func.sdc FILL_TIMING_OUT=$(FILL_TIMING) \
+	FILL_TIMING_DB=$(FINAL_RESULTS)/6_final.odb FILL_TIMING_SDC=constraints/stch_func.sdc FILL_TIMING_OUT=$(FILL_TIMING) \
 	  FILL_TIMING_BOXES=$(FILL_TIMING)/boxes.txt openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 	  flow/fill/fill_timing.tcl > $(FILL_TIMING)/fill.log 2>&1
 	@grep -h "^fill_timing" $(FILL_TIMING)/none.log $(FILL_TIMING)/fill.log
@@ -227,20 +257,20 @@ fill-timing: fill
 # which the chip's own clock tree replaces.
 VIEW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/views
 
-views: eco fill
+views: trunk fill
 	mkdir -p $(VIEWS) $(VIEW_RESULTS)
 	for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final.def; do \
-	  ln -sfn $(ECO_RESULTS)/$$file $(VIEW_RESULTS)/$$file || exit 1; \
+	  ln -sfn $(FINAL_RESULTS)/$$file $(VIEW_RESULTS)/$$file || exit 1; \
 	done
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
+	grep -v '^set_driving_cell' $(FINAL_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner || exit 1; \
 	  cp $(VIEW_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
 	done
 	cp $(VIEW_RESULTS)/stch.lef       $(VIEWS)/stch.lef
-	cp $(ECO_RESULTS)/6_final_fill.gds $(VIEWS)/stch.gds
-	cp $(ECO_RESULTS)/6_final.v       $(VIEWS)/stch.v
-	cp $(ECO_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
+	cp $(FINAL_RESULTS)/6_final_fill.gds $(VIEWS)/stch.gds
+	cp $(FINAL_RESULTS)/6_final.v       $(VIEWS)/stch.v
+	cp $(FINAL_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
 	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
 	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
@@ -251,8 +281,8 @@ views: eco fill
 # Insertion delay, skew and SRAM advance, and clock slew, at every corner and
 # mode; trunk width once. They read the routed database with the SPEF of the
 # final report, or extract their own when there is none.
-CLOCK_ODB  ?= $(ECO_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(wildcard $(ECO_RESULTS)/6_final.spef)
+CLOCK_ODB  ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(wildcard $(FINAL_RESULTS)/6_final.spef)
 CLOCK_RUN   = FLOW_HOME=$(FLOW_HOME) CLOCK_CHECK_ODB=$(CLOCK_ODB) CLOCK_CHECK_SPEF=$(CLOCK_SPEF) \
               openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -336,7 +366,7 @@ layout-image: place
 
 # Picture of the routed block, from the hand-off GDS
 layout-image-final:
-	$(PYTHON_EXE) flow/views/layout_gds.py $(ECO_RESULTS)/6_final.gds \
+	$(PYTHON_EXE) flow/views/layout_gds.py $(FINAL_RESULTS)/6_final.gds \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
@@ -387,16 +417,16 @@ FINAL_CHECKS := $(CURDIR)/build/final_checks
 # Chains as the final database stitches them, flushed through the final netlist
 scan-shift:
 	@mkdir -p $(FINAL_CHECKS)
-	SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb SCAN_REPORT=$(FINAL_CHECKS)/scan_chains.txt \
+	SCAN_DESIGN=$(FINAL_RESULTS)/6_final.odb SCAN_REPORT=$(FINAL_CHECKS)/scan_chains.txt \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_scan.tcl
-	FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.v \
+	FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(FINAL_RESULTS)/6_final.v \
 	  $(FINAL_CHECKS)/scan_chains.txt $(FINAL_CHECKS)/scan_shift
 
 # A chain table one flop longer than chain 3 must fail the flush
 scan-shift-case: scan-shift
 	awk '$$1 == "chain" && $$2 == 3 { $$4 = $$4 + 1 } { print }' $(FINAL_CHECKS)/scan_chains.txt \
 	  > $(FINAL_CHECKS)/scan_chains_long.txt
-	@if FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.v \
+	@if FLOW_HOME=$(FLOW_HOME) tests/scan_shift/run.sh $(FINAL_RESULTS)/6_final.v \
 	     $(FINAL_CHECKS)/scan_chains_long.txt $(FINAL_CHECKS)/scan_shift_case > /dev/null 2>&1; then \
 	  echo "scan_shift: a wrong chain length passed"; exit 1; \
 	fi
@@ -404,7 +434,7 @@ scan-shift-case: scan-shift
 	@echo "scan_shift: failed on a wrong chain length as expected"
 
 four-state-final:
-	tests/four_state/run.sh $(ECO_RESULTS)/6_final.v
+	tests/four_state/run.sh $(FINAL_RESULTS)/6_final.v
 
 # ----------------------------------------------------------------------------
 # Supply electromigration
@@ -413,7 +443,7 @@ four-state-final:
 
 # The hand-off database and SPEF, with the per-instance power of the
 # full-occupancy workload from the sign-off run's power check
-SUPPLY_EM_DB    ?= $(ECO_RESULTS)/6_final.odb
+SUPPLY_EM_DB    ?= $(FINAL_RESULTS)/6_final.odb
 SUPPLY_EM_SPEF  ?= $(SUPPLY_EM_DB:.odb=.spef)
 SUPPLY_EM_POWER ?= $(CURDIR)/$(SIGNOFF_DIR)/stch/power/instances.tsv
 SUPPLY_EM_LOGS   = $(CURDIR)/build/em/logs/ihp-sg13g2/stch/base

@@ -10,11 +10,12 @@ design  = "design.json"
 patience = 6
 
 # The flow's work folder and the variant whose final database is judged:
-# eco, the repair on the routed database, or base, the flow's own result.
+# trunk, the repair on the routed database with the clock trunks widened at
+# the pins, or eco, the repair alone, or base, the flow's own result.
 # Another run is judged with -D work=FOLDER -D variant=NAME
 [vars]
 work    = "build/flow"
-variant = "eco"
+variant = "trunk"
 
 # ----------------------------------------------------------------------------
 # Built files

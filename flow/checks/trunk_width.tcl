@@ -1,16 +1,28 @@
 # ============================================================================
-# trunk_width.tcl : width of every clock trunk segment
+# trunk_width.tcl : width of every clock trunk wire
 # ============================================================================
 
 # Reads the routed database CLOCK_CHECK_ODB. Every clock net above the leaf
-# drivers must be routed at twice the minimum width of its layer or more on
-# every wire segment. CLOCK_CHECK_CASE names a test case that damages the
-# design first.
+# drivers must be routed at twice the minimum width of its layer or more.
+# CLOCK_CHECK_CASE names a test case that damages the design first.
+#
+# Every wire shape of a trunk net is tested: each path segment, at its
+# path's width across its direction (the rule's width, or the layer's where
+# the router tapered it), and each patch (RECT in the wire), at its smaller
+# side. A shape narrower than twice the minimum width still passes where it
+# lies wholly inside the part of the net's merged metal on its layer that is
+# at least that wide, found as the kit's DRC deck finds wide metal (shrunk by
+# just under half that width and grown again): a minimum-width segment beside
+# a patch of the same net that makes the metal twice as wide passes, a narrow
+# shape sticking out of wide metal does not. Via enclosures count as metal
+# but are not tested themselves. trunk_width.py does the geometry with
+# KLayout's library.
 #
 # The detailed router narrows a non-default-rule wire to minimum width
 # within a few tracks of each pin that it reaches, and this OpenROAD has no
-# switch to stop it. Such pin tapers still fail the check, but are counted
-# apart from narrow segments elsewhere, which point at a real fault.
+# switch to stop it; the flow widens those tapers afterwards
+# (widen_tapers.tcl). A narrow shape within reach of a pin is still counted
+# apart from narrow shapes elsewhere, which point at another fault.
 
 source [file join [file dirname [info script]] .. clock_network.tcl]
 
@@ -28,89 +40,106 @@ if {[info exists ::env(CLOCK_CHECK_CASE)] && $::env(CLOCK_CHECK_CASE) ne ""} {
 set taper_length 5.0
 set taper_reach  2.0
 
-set trunk_nets 0
-set segments   0
-set narrow     0
-set tapers     0
-set longest    0.0
-set unrouted   0
-set narrowest  1e9
+set dump_name [file join [expr {[info exists ::env(CLOCK_CHECK_WORK)] ? $::env(CLOCK_CHECK_WORK) : "/tmp"}] \
+                 trunk_width_[pid].txt]
+set dump [open $dump_name w]
+puts $dump "R $taper_length $taper_reach"
+set path_itr   [odb::dbWirePathItr]
+set path_item  [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach clock {core_clk ring_clk} {
   foreach entry [lindex [clock_network::walk [get_nets $clock]] 0] {
     lassign $entry net kind
     if {$kind ne "trunk"} {
       continue
     }
-    incr trunk_nets
     set db_net [sta::sta_to_db_net $net]
-    set wire   [$db_net getWire]
+    puts $dump "N [$db_net getName]"
+    set wire [$db_net getWire]
     if {$wire eq "NULL"} {
-      incr unrouted
-      puts "  unrouted: [$db_net getName]"
+      puts $dump "U"
       continue
     }
-
-    set pin_boxes {}
     foreach iterm [$db_net getITerms] {
-      lappend pin_boxes [$iterm getBBox]
+      set box [$iterm getBBox]
+      puts $dump "P [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
     foreach bterm [$db_net getBTerms] {
       foreach bpin [$bterm getBPins] {
-        lappend pin_boxes {*}[$bpin getBoxes]
+        foreach box [$bpin getBoxes] {
+          puts $dump "P [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
       }
     }
-
-    set paths  [odb::dbWirePathItr]
-    set path   [odb::dbWirePath]
-    set shape  [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path_item]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set box [$path_shape cget -shape]
         if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+              puts $dump "V [$layer getName] [$layer getWidth] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]"
+            }
+          }
           continue
         }
-        set layer    [$box getTechLayer]
-        set width    [expr {min([$box getDX], [$box getDY])}]
-        set required [expr {2 * [$layer getWidth]}]
-        incr segments
-        set ratio [expr {double($width) / [$layer getWidth]}]
-        if {$ratio < $narrowest} {
-          set narrowest $ratio
+        # The segment's width across its direction: its rule's or the layer's
+        set layer [$box getTechLayer]
+        set rule  [$path_item cget -rule]
+        set width [$layer getWidth]
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set width [[$rule getLayerRule $layer] getWidth]
         }
-        if {$width >= $required} {
-          continue
-        }
-        set length   [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
-        set distance 1e9
-        foreach pin_box $pin_boxes {
-          set gap_x [expr {max(0, [$pin_box xMin] - [$box xMax], [$box xMin] - [$pin_box xMax])}]
-          set gap_y [expr {max(0, [$pin_box yMin] - [$box yMax], [$box yMin] - [$pin_box yMax])}]
-          set distance [expr {min($distance, [ord::dbu_to_microns [expr {$gap_x + $gap_y}]])}]
-        }
-        if {$length <= $taper_length && $distance <= $taper_reach} {
-          incr tapers
-          set longest [expr {max($longest, $length)}]
-          continue
-        }
-        incr narrow
-        if {$narrow <= 20} {
-          puts [format "  narrow: %s %s width %.3f um, needs %.3f um, length %.2f um" [$db_net getName] \
-            [$layer getName] [ord::dbu_to_microns $width] [ord::dbu_to_microns $required] $length]
-        }
+        puts $dump "W [$layer getName] [$layer getWidth] $width [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    # Patches (RECT in the wire), which the path iterator leaves out: each
+    # is relative to the last point, on the layer that the path has there
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer_at [dict create]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+        set layer [dict get $layer_at [$decoder getJunctionValue]]
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        dict set layer_at [$decoder getJunctionId] $layer
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via    [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [$via getBottomLayer]
+        set layer  [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+        dict set layer_at [$decoder getJunctionId] $layer
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        # The Tcl binding of getRect returns nothing: read the raw operands
+        set id [$decoder getJunctionId]
+        lassign [list [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                      [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]] dx1 dy1 dx2 dy2
+        puts $dump "W [$layer getName] [$layer getWidth] - [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]"
       }
     }
   }
 }
+close $dump
 
-if {$trunk_nets == 0 || $segments == 0} {
-  puts "ERROR: no routed clock trunk found"
-  exit 2
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+# trunk_width.py exits 1 on a failing verdict and 2 when it cannot judge
+set status [catch {exec $python [file join [file dirname [info script]] trunk_width.py] $dump_name \
+                     >@ stdout 2>@ stderr} message options]
+file delete $dump_name
+if {!$status} {
+  exit 0
 }
-set verdict [expr {$narrow > 0 || $tapers > 0 || $unrouted > 0 ? "FAIL" : "pass"}]
-puts [format "trunk_width nets %d  segments %d  narrowest %.2f times minimum  narrow %d  pin tapers %d (longest %.2f um)  unrouted %d  %s" \
-  $trunk_nets $segments $narrowest $narrow $tapers $longest $unrouted $verdict]
-puts [format "FIGURE trunk_width_ratio %.2f" $narrowest]
-puts "FIGURE trunk_narrow_segments $narrow"
-puts "FIGURE trunk_pin_tapers $tapers"
-exit [expr {$verdict ne "pass"}]
+set code [dict get $options -errorcode]
+if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 1} {
+  exit 1
+}
+puts "ERROR: trunk_width.py: $message"
+exit 2

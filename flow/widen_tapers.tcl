@@ -1,0 +1,457 @@
+# ============================================================================
+# widen_tapers.tcl : clock trunk wires at twice minimum width up to the pins
+# ============================================================================
+
+# The detailed router narrows a non-default-rule wire to the default width
+# within a few tracks of each instance pin that it reaches (a pin taper), and
+# this OpenROAD has no switch to stop it. The specification wants every clock
+# net above the leaf drivers routed at twice minimum width or more. This
+# metal-only ECO widens each tapered wire segment of those nets on the routed
+# database, where the kit's spacing rules allow it:
+#
+#   - centred: the segment takes the net's non-default rule (0.40 um on
+#     Metal2 to Metal5); its end extensions stay as they were;
+#   - one-sided: where a centred widening would break a spacing rule, a
+#     patch of minimum width on the free side of the segment (a RECT of the
+#     net's wire) makes the metal twice minimum width.
+#
+# The choice is made by widen_tapers.py, which checks each widening against
+# the kit's Metal(n) rules for space and notch (Mn.b), space to wide lines
+# (Mn.e) and width (Mn.a) on the shapes around it. A segment that no choice
+# can widen keeps its taper and is listed; the trunk width check then fails
+# on it.
+#
+# Environment: WIDEN_DB_IN and WIDEN_DB_OUT (databases), WIDEN_DIR (work
+# folder for the shape dump, the decisions and the report), FLOW_HOME and
+# PDK_ROOT (Liberty for the clock network walk).
+
+source [file join [file dirname [info script]] clock_network.tcl]
+
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+read_db $::env(WIDEN_DB_IN)
+
+set block [ord::get_db_block]
+set tech  [$block getTech]
+set work  $::env(WIDEN_DIR)
+file mkdir $work
+
+# ----------------------------------------------------------------------------
+# Wire decoding
+# ----------------------------------------------------------------------------
+# A wire as a list of paths, each {start rule body}: start is {P layer type},
+# {J junction type}, {S junction layer type} or {V junction layer type}; body
+# holds {pt id x y}, {px id x y ext}, {via id via}, {tvia id via},
+# {rect dx1 dy1 dx2 dy2}, {iterm term} and {bterm term}.
+proc decode_wire {wire} {
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set paths {}
+  while {1} {
+    set op [$dec next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set item {}
+    switch $op {
+      0  { lappend paths [list [list P [$dec getLayer] [$dec getWireType]] NULL {}] ; continue }
+      1  { lappend paths [list [list J [$dec getJunctionValue] [$dec getWireType]] NULL {}] ; continue }
+      2  { lappend paths [list [list S [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] NULL {}] ; continue }
+      3  { lappend paths [list [list V [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] NULL {}] ; continue }
+      4  { set item [list pt [$dec getJunctionId] {*}[$dec getPoint]] }
+      5  { set item [list px [$dec getJunctionId] {*}[$dec getPoint_ext]] }
+      6  { set item [list via [$dec getJunctionId] [$dec getVia]] }
+      7  { set item [list tvia [$dec getJunctionId] [$dec getTechVia]] }
+      8  {
+        # The Tcl binding of getRect returns nothing: read the raw operands
+        set id [$dec getJunctionId]
+        set item [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                    [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
+      }
+      9  { set item [list iterm [$dec getITerm]] }
+      10 { set item [list bterm [$dec getBTerm]] }
+      11 {
+        set last [expr {[llength $paths] - 1}]
+        lset paths $last 1 [$dec getRule]
+        continue
+      }
+      default { utl::error FLW 870 "widen_tapers: unknown wire opcode $op" }
+    }
+    set last [expr {[llength $paths] - 1}]
+    set path [lindex $paths $last]
+    lset path 2 [concat [lindex $path 2] [list $item]]
+    lset paths $last $path
+  }
+  return $paths
+}
+
+proc encode_wire {wire paths} {
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  set junctions [dict create]
+  foreach path $paths {
+    lassign $path start rule body
+    set args {}
+    switch [lindex $start 0] {
+      P { set command newPath;            set args [lrange $start 1 2] }
+      J { set command newPath;            set args [list [dict get $junctions [lindex $start 1]] [lindex $start 2]] }
+      S { set command newPathShort;       set args [list [dict get $junctions [lindex $start 1]] {*}[lrange $start 2 3]] }
+      V { set command newPathVirtualWire; set args [list [dict get $junctions [lindex $start 1]] {*}[lrange $start 2 3]] }
+    }
+    if {$rule ne "NULL"} {
+      lappend args $rule
+    }
+    $enc $command {*}$args
+    foreach item $body {
+      switch [lindex $item 0] {
+        pt    { dict set junctions [lindex $item 1] [$enc addPoint [lindex $item 2] [lindex $item 3]] }
+        px    { dict set junctions [lindex $item 1] [$enc addPoint {*}[lrange $item 2 4]] }
+        via   { dict set junctions [lindex $item 1] [$enc addVia [lindex $item 2]] }
+        tvia  { dict set junctions [lindex $item 1] [$enc addTechVia [lindex $item 2]] }
+        rect  { $enc addRect {*}[lrange $item 1 4] }
+        iterm { $enc addITerm [lindex $item 1] }
+        bterm { $enc addBTerm [lindex $item 1] }
+      }
+    }
+  }
+  $enc end
+}
+
+# Layer at the start of each path: its own, or the layer at its junction;
+# a via moves the path to the via's other layer
+proc path_layers {paths} {
+  set at_junction [dict create]
+  set layers {}
+  foreach path $paths {
+    lassign $path start rule body
+    switch [lindex $start 0] {
+      P       { set layer [lindex $start 1] }
+      J       { set layer [dict get $at_junction [lindex $start 1]] }
+      default { set layer [lindex $start 2] }
+    }
+    lappend layers $layer
+    foreach item $body {
+      switch [lindex $item 0] {
+        pt - px {
+          dict set at_junction [lindex $item 1] $layer
+        }
+        via - tvia {
+          set via    [lindex $item 2]
+          set bottom [$via getBottomLayer]
+          set layer  [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+          dict set at_junction [lindex $item 1] $layer
+        }
+      }
+    }
+  }
+  return $layers
+}
+
+# ----------------------------------------------------------------------------
+# Tapered segments of the trunk nets
+# ----------------------------------------------------------------------------
+set trunk {}
+foreach clock {core_clk ring_clk} {
+  foreach entry [lindex [clock_network::walk [get_nets $clock]] 0] {
+    lassign $entry net kind
+    if {$kind eq "trunk"} {
+      lappend trunk [sta::sta_to_db_net $net]
+    }
+  }
+}
+if {[llength $trunk] == 0} {
+  utl::error FLW 871 "widen_tapers: no clock trunk net found"
+}
+
+set candidates [open $work/candidates.txt w]
+set decoded [dict create]
+set layers_used [dict create]
+set count 0
+set patches 0
+set beyond_via 0
+foreach net $trunk {
+  set ndr  [$net getNonDefaultRule]
+  set wire [$net getWire]
+  if {$ndr eq "NULL" || $wire eq "NULL"} {
+    utl::warn FLW 872 "widen_tapers: [$net getName] has no rule or no wire"
+    continue
+  }
+  set paths  [decode_wire $wire]
+  set layers [path_layers $paths]
+  dict set decoded [$net getName] [list $paths $layers]
+  set index -1
+  set coordinate_at [dict create]
+  foreach path $paths layer $layers {
+    incr index
+    lassign $path start rule body
+    # Patches of the path (RECT, relative to the last point), on any
+    # routing layer from Metal2 up: minimum-area patches of the router are
+    # minimum width
+    set current_layer $layer
+    if {[lindex $start 0] ne "P"} {
+      set point [dict get $coordinate_at [lindex $start 1]]
+    }
+    set position -1
+    foreach item $body {
+      incr position
+      switch [lindex $item 0] {
+        pt - px {
+          set point [lrange $item 2 3]
+          dict set coordinate_at [lindex $item 1] $point
+        }
+        via - tvia {
+          set via    [lindex $item 2]
+          set bottom [$via getBottomLayer]
+          set current_layer [expr {$current_layer eq $bottom ? [$via getTopLayer] : $bottom}]
+          dict set coordinate_at [lindex $item 1] $point
+        }
+        rect {
+          lassign [lrange $item 1 4] dx1 dy1 dx2 dy2
+          lassign $point x y
+          set box [list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+          set rule_layer [$ndr getLayerRule $current_layer]
+          if {[$current_layer getRoutingLevel] >= 2 && $rule_layer ne "NULL"} {
+            set wide [$rule_layer getWidth]
+            if {min([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) < $wide} {
+              puts $candidates "R [$net getName] $index $position [$current_layer getName] [$current_layer getWidth] $wide $x $y $box"
+              dict set layers_used [$current_layer getName] 1
+              incr patches
+            }
+          }
+        }
+      }
+    }
+    if {$rule ne "NULL" || $layer eq "" || [$layer getRoutingLevel] < 2 || [$ndr getLayerRule $layer] eq "NULL"} {
+      continue
+    }
+    # The points of the path, with their end extensions; a via ends the
+    # path's run on this layer
+    set points {}
+    set after_via 0
+    set via_seen 0
+    foreach item $body {
+      set kind [lindex $item 0]
+      if {$kind in {via tvia}} {
+        set via_seen 1
+      } elseif {$via_seen && $kind in {pt px}} {
+        set after_via 1
+      } elseif {$kind eq "pt"} {
+        lappend points [lindex $item 2] [lindex $item 3] [expr {[$layer getWidth] / 2}]
+      } elseif {$kind eq "px"} {
+        lappend points {*}[lrange $item 2 4]
+      }
+    }
+    if {[llength $points] < 6} {
+      continue
+    }
+    if {$after_via} {
+      # The rule would widen the wire beyond the via too; such a path keeps
+      # its taper and is counted
+      incr beyond_via
+      continue
+    }
+    set width [[$ndr getLayerRule $layer] getWidth]
+    puts $candidates "C [$net getName] $index - [$layer getName] [$layer getWidth] $width $points"
+    dict set layers_used [$layer getName] 1
+    incr count
+  }
+}
+close $candidates
+utl::info FLW 873 "widen_tapers: [llength $trunk] trunk nets, $count tapered paths, $patches narrow patches, $beyond_via paths that go on beyond a via"
+
+# ----------------------------------------------------------------------------
+# Shapes around them
+# ----------------------------------------------------------------------------
+set shapes [open $work/shapes.txt w]
+# Metal of a via on the layers concerned, at its position
+proc via_shapes {out name via x y} {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [dict exists $::layers_used [$layer getName]]} {
+      puts $out "[$layer getName] $name [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]"
+    }
+  }
+}
+proc box_shape {out name box} {
+  if {[$box isVia]} {
+    lassign [$box getViaXY] x y
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [expr {[catch {$box getBlockVia} block_via] ? [$box getVia] : $block_via}]
+    }
+    via_shapes $out $name $via $x $y
+  } elseif {[dict exists $::layers_used [[$box getTechLayer] getName]]} {
+    puts $out "[[$box getTechLayer] getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+set path_itr   [odb::dbWirePathItr]
+set path_item  [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      box_shape $shapes $name $box
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path_item]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      box_shape $shapes $name [$path_shape cget -shape]
+    }
+  }
+}
+# Pins and obstructions of instances on these layers, each under the pin's
+# net or as an obstruction
+set masters_with_shapes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {![dict exists $masters_with_shapes $name]} {
+    set found 0
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne "NULL" && [dict exists $layers_used [[$geometry getTechLayer] getName]]} {
+            set found 1
+          }
+        }
+      }
+    }
+    foreach obstruction [$master getObstructions] {
+      if {[$obstruction getTechLayer] ne "NULL" && [dict exists $layers_used [[$obstruction getTechLayer] getName]]} {
+        set found 1
+      }
+    }
+    dict set masters_with_shapes $name $found
+  }
+  if {![dict get $masters_with_shapes $name]} {
+    continue
+  }
+  # The whole outline counts as metal on every layer that the master uses
+  set box [$inst getBBox]
+  foreach layer [dict keys $layers_used] {
+    puts $shapes "$layer @[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $shapes
+
+# ----------------------------------------------------------------------------
+# Decisions and edits
+# ----------------------------------------------------------------------------
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+if {[catch {exec $python [file join [file dirname [info script]] widen_tapers.py] \
+              $work/candidates.txt $work/shapes.txt $work/decisions.txt >@ stdout 2>@ stderr} message]} {
+  utl::error FLW 874 "widen_tapers: widen_tapers.py failed: $message"
+}
+
+set decisions [dict create]
+set file [open $work/decisions.txt]
+foreach line [split [read $file] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  # Net names hold backslashes: split the line, don't read it as a list
+  lassign [split $line " "] net index position choice rect
+  dict lappend decisions $net [list $index $position $choice [lrange [split $line " "] 4 end]]
+}
+close $file
+
+set tally [dict create centred 0 plus 0 minus 0 kept 0]
+set patch_tally [dict create centred 0 plus 0 minus 0 kept 0]
+foreach net_name [dict keys $decisions] {
+  set net    [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 876 "widen_tapers: no net $net_name"
+  }
+  set ndr    [$net getNonDefaultRule]
+  lassign [dict get $decoded $net_name] paths layers
+  set changed 0
+  # Patches first: each keeps its place in its path, while a one-sided
+  # widening inserts a patch
+  set ordered [concat [lsearch -all -inline -not -index 1 [dict get $decisions $net_name] -] \
+                      [lsearch -all -inline -index 1 [dict get $decisions $net_name] -]]
+  foreach decision $ordered {
+    lassign $decision index position choice rect
+    set path  [lindex $paths $index]
+    lassign $path start rule body
+    if {$position ne "-"} {
+      # A patch: the new deltas replace the old
+      dict incr patch_tally $choice
+      if {$choice eq "kept"} {
+        continue
+      }
+      lset body $position [list rect {*}$rect]
+      lset path 2 $body
+      lset paths $index $path
+      set changed 1
+      continue
+    }
+    dict incr tally $choice
+    if {$choice eq "kept"} {
+      continue
+    }
+    set layer [lindex $layers $index]
+    set half  [expr {[$layer getWidth] / 2}]
+    set wide  [[$ndr getLayerRule $layer] getWidth]
+    if {$choice eq "centred"} {
+      # The rule widens the path; each point keeps its end extension
+      lset path 1 [$ndr getLayerRule $layer]
+      set new_body {}
+      foreach item $body {
+        if {[lindex $item 0] eq "pt"} {
+          set item [list px [lindex $item 1] [lindex $item 2] [lindex $item 3] $half]
+        }
+        lappend new_body $item
+      }
+      lset path 2 $new_body
+    } else {
+      # One straight segment: a patch beside it, relative to its last point
+      set points {}
+      set last_item -1
+      set item_position -1
+      foreach item $body {
+        incr item_position
+        if {[lindex $item 0] in {pt px}} {
+          lappend points [list [lindex $item 2] [lindex $item 3] [expr {[lindex $item 0] eq "px" ? [lindex $item 4] : $half}]]
+          set last_item $item_position
+        } elseif {[lindex $item 0] in {via tvia}} {
+          break
+        }
+      }
+      lassign [lindex $points 0] x0 y0 e0
+      lassign [lindex $points end] x1 y1 e1
+      set grow [expr {$wide - 2 * $half}]
+      if {$x0 == $x1} {
+        set low  [expr {min($y0 - $e0, $y1 - $e1) - $y1}]
+        set high [expr {max($y0 + $e0, $y1 + $e1) - $y1}]
+        set patch [expr {$choice eq "plus" ? [list $half $low [expr {$half + $grow}] $high] \
+                                            : [list [expr {-$half - $grow}] $low [expr {-$half}] $high]}]
+      } else {
+        set low  [expr {min($x0 - $e0, $x1 - $e1) - $x1}]
+        set high [expr {max($x0 + $e0, $x1 + $e1) - $x1}]
+        set patch [expr {$choice eq "plus" ? [list $low $half $high [expr {$half + $grow}]] \
+                                            : [list $low [expr {-$half - $grow}] $high [expr {-$half}]]}]
+      }
+      # After the segment's last point
+      set body [linsert $body [expr {$last_item + 1}] [list rect {*}$patch]]
+      lset path 2 $body
+    }
+    lset paths $index $path
+    set changed 1
+  }
+  if {$changed} {
+    encode_wire [$net getWire] $paths
+  }
+}
+utl::info FLW 875 [format "widen_tapers: paths %d centred, %d one-sided, %d kept; patches %d centred, %d one-sided, %d kept" \
+  [dict get $tally centred] [expr {[dict get $tally plus] + [dict get $tally minus]}] [dict get $tally kept] \
+  [dict get $patch_tally centred] [expr {[dict get $patch_tally plus] + [dict get $patch_tally minus]}] \
+  [dict get $patch_tally kept]]
+
+write_db $::env(WIDEN_DB_OUT)
