@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Choose how each tapered clock trunk segment is widened (widen_tapers.tcl).
 
-Usage: widen_tapers.py CANDIDATES SHAPES DECISIONS
+Usage: widen_tapers.py CANDIDATES SHAPES DECISIONS BLOCKERS
 
 CANDIDATES has one line per tapered path and one per narrow patch:
     C net index - layer min_width rule_width x y ext x y ext ...
@@ -22,6 +22,10 @@ its DRC deck writes them: space or notch of 0.21 um (Mn.b, Euclidean),
 within 2 um of the widening, the widenings already chosen included, and a
 choice is taken only if it adds no marker near it. A line that cannot be
 parsed stops the script.
+
+BLOCKERS gets, for each path that no choice can widen, the nets whose
+shapes lie within 0.24 um of its centred widening: net index blocker ...
+(none where an instance's outline is among them), for trunk_reroute.tcl.
 """
 
 import collections
@@ -150,10 +154,32 @@ def patch_options(box, wide):
     return result
 
 
+def blocking_nets(grid, net, boxes):
+    """Other nets with a shape within Mn.e's space of the boxes."""
+    found = set()
+    for box in boxes:
+        for other, shape in near_with_nets(grid, box.enlarged(WIDE_SPACE, WIDE_SPACE)):
+            if other != net:
+                dx = max(0, shape.left - box.right, box.left - shape.right)
+                dy = max(0, shape.bottom - box.top, box.bottom - shape.top)
+                if dx * dx + dy * dy < WIDE_SPACE * WIDE_SPACE:
+                    found.add(other)
+    return found
+
+
+def near_with_nets(grid, window):
+    for gx in range(window.left // BIN, window.right // BIN + 1):
+        for gy in range(window.bottom // BIN, window.top // BIN + 1):
+            for net, box in grid.get((gx, gy), ()):
+                if box.touches(window):
+                    yield net, box
+
+
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: widen_tapers.py CANDIDATES SHAPES DECISIONS")
-    candidates_path, shapes_path, decisions_path = sys.argv[1:]
+    if len(sys.argv) != 5:
+        fail("usage: widen_tapers.py CANDIDATES SHAPES DECISIONS BLOCKERS")
+    candidates_path, shapes_path, decisions_path, blockers_path = sys.argv[1:]
+    blockers = []
     layers = read_shapes(shapes_path)
     tally = collections.Counter()
     decisions = []
@@ -192,6 +218,10 @@ def main():
                 for box in boxes:
                     add_shape(grid, net, box)
                 break
+            if kind == "C" and choice == "kept" and choices and choices[0][0] == "centred":
+                found = blocking_nets(grid, net, choices[0][1])
+                if found and not any(name.startswith("@") for name in found):
+                    blockers.append(f"{net} {index} " + " ".join(sorted(found)))
             tally[(kind, choice)] += 1
             decision = f"{net} {index} {position} {choice}"
             if kind == "R" and chosen:
@@ -202,6 +232,8 @@ def main():
         fail(f"{candidates_path}: no tapered path")
     with open(decisions_path, "w") as handle:
         handle.write("\n".join(decisions) + "\n")
+    with open(blockers_path, "w") as handle:
+        handle.write("".join(line + "\n" for line in blockers))
     for kind, label in (("C", "paths"), ("R", "patches")):
         print(f"widen_tapers.py: {label} " + ", ".join(f"{key} {tally[(kind, key)]}"
                                                   for key in ("centred", "plus", "minus", "kept")))

@@ -36,116 +36,7 @@ set tech  [$block getTech]
 set work  $::env(WIDEN_DIR)
 file mkdir $work
 
-# ----------------------------------------------------------------------------
-# Wire decoding
-# ----------------------------------------------------------------------------
-# A wire as a list of paths, each {start rule body}: start is {P layer type},
-# {J junction type}, {S junction layer type} or {V junction layer type}; body
-# holds {pt id x y}, {px id x y ext}, {via id via}, {tvia id via},
-# {rect dx1 dy1 dx2 dy2}, {iterm term} and {bterm term}.
-proc decode_wire {wire} {
-  set dec [odb::dbWireDecoder]
-  $dec begin $wire
-  set paths {}
-  while {1} {
-    set op [$dec next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    set item {}
-    switch $op {
-      0  { lappend paths [list [list P [$dec getLayer] [$dec getWireType]] NULL {}] ; continue }
-      1  { lappend paths [list [list J [$dec getJunctionValue] [$dec getWireType]] NULL {}] ; continue }
-      2  { lappend paths [list [list S [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] NULL {}] ; continue }
-      3  { lappend paths [list [list V [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]] NULL {}] ; continue }
-      4  { set item [list pt [$dec getJunctionId] {*}[$dec getPoint]] }
-      5  { set item [list px [$dec getJunctionId] {*}[$dec getPoint_ext]] }
-      6  { set item [list via [$dec getJunctionId] [$dec getVia]] }
-      7  { set item [list tvia [$dec getJunctionId] [$dec getTechVia]] }
-      8  {
-        # The Tcl binding of getRect returns nothing: read the raw operands
-        set id [$dec getJunctionId]
-        set item [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] \
-                    [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
-      }
-      9  { set item [list iterm [$dec getITerm]] }
-      10 { set item [list bterm [$dec getBTerm]] }
-      11 {
-        set last [expr {[llength $paths] - 1}]
-        lset paths $last 1 [$dec getRule]
-        continue
-      }
-      default { utl::error FLW 870 "widen_tapers: unknown wire opcode $op" }
-    }
-    set last [expr {[llength $paths] - 1}]
-    set path [lindex $paths $last]
-    lset path 2 [concat [lindex $path 2] [list $item]]
-    lset paths $last $path
-  }
-  return $paths
-}
-
-proc encode_wire {wire paths} {
-  set enc [odb::dbWireEncoder]
-  $enc begin $wire
-  set junctions [dict create]
-  foreach path $paths {
-    lassign $path start rule body
-    set args {}
-    switch [lindex $start 0] {
-      P { set command newPath;            set args [lrange $start 1 2] }
-      J { set command newPath;            set args [list [dict get $junctions [lindex $start 1]] [lindex $start 2]] }
-      S { set command newPathShort;       set args [list [dict get $junctions [lindex $start 1]] {*}[lrange $start 2 3]] }
-      V { set command newPathVirtualWire; set args [list [dict get $junctions [lindex $start 1]] {*}[lrange $start 2 3]] }
-    }
-    if {$rule ne "NULL"} {
-      lappend args $rule
-    }
-    $enc $command {*}$args
-    foreach item $body {
-      switch [lindex $item 0] {
-        pt    { dict set junctions [lindex $item 1] [$enc addPoint [lindex $item 2] [lindex $item 3]] }
-        px    { dict set junctions [lindex $item 1] [$enc addPoint {*}[lrange $item 2 4]] }
-        via   { dict set junctions [lindex $item 1] [$enc addVia [lindex $item 2]] }
-        tvia  { dict set junctions [lindex $item 1] [$enc addTechVia [lindex $item 2]] }
-        rect  { $enc addRect {*}[lrange $item 1 4] }
-        iterm { $enc addITerm [lindex $item 1] }
-        bterm { $enc addBTerm [lindex $item 1] }
-      }
-    }
-  }
-  $enc end
-}
-
-# Layer at the start of each path: its own, or the layer at its junction;
-# a via moves the path to the via's other layer
-proc path_layers {paths} {
-  set at_junction [dict create]
-  set layers {}
-  foreach path $paths {
-    lassign $path start rule body
-    switch [lindex $start 0] {
-      P       { set layer [lindex $start 1] }
-      J       { set layer [dict get $at_junction [lindex $start 1]] }
-      default { set layer [lindex $start 2] }
-    }
-    lappend layers $layer
-    foreach item $body {
-      switch [lindex $item 0] {
-        pt - px {
-          dict set at_junction [lindex $item 1] $layer
-        }
-        via - tvia {
-          set via    [lindex $item 2]
-          set bottom [$via getBottomLayer]
-          set layer  [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
-          dict set at_junction [lindex $item 1] $layer
-        }
-      }
-    }
-  }
-  return $layers
-}
+source [file join [file dirname [info script]] wire_edit.tcl]
 
 # ----------------------------------------------------------------------------
 # Tapered segments of the trunk nets
@@ -346,7 +237,8 @@ close $shapes
 # ----------------------------------------------------------------------------
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 if {[catch {exec $python [file join [file dirname [info script]] widen_tapers.py] \
-              $work/candidates.txt $work/shapes.txt $work/decisions.txt >@ stdout 2>@ stderr} message]} {
+              $work/candidates.txt $work/shapes.txt $work/decisions.txt $work/blockers.txt \
+              >@ stdout 2>@ stderr} message]} {
   utl::error FLW 874 "widen_tapers: widen_tapers.py failed: $message"
 }
 
@@ -400,16 +292,7 @@ foreach net_name [dict keys $decisions] {
     set half  [expr {[$layer getWidth] / 2}]
     set wide  [[$ndr getLayerRule $layer] getWidth]
     if {$choice eq "centred"} {
-      # The rule widens the path; each point keeps its end extension
-      lset path 1 [$ndr getLayerRule $layer]
-      set new_body {}
-      foreach item $body {
-        if {[lindex $item 0] eq "pt"} {
-          set item [list px [lindex $item 1] [lindex $item 2] [lindex $item 3] $half]
-        }
-        lappend new_body $item
-      }
-      lset path 2 $new_body
+      set path [widen_path_centred $path $layer $ndr]
     } else {
       # One straight segment: a patch beside it, relative to its last point
       set points {}
