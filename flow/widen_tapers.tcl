@@ -196,9 +196,15 @@ foreach net [$block getNets] {
       box_shape $shapes $name [$path_shape cget -shape]
     }
   }
+  # Minimum-area patches and the like, which the path iterator leaves out
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    if {[dict exists $layers_used [$layer getName]]} {
+      puts $shapes "[$layer getName] $name $x0 $y0 $x1 $y1"
+    }
+  }
 }
-# Pins and obstructions of instances on these layers, each under the pin's
-# net or as an obstruction
+# Pins and obstructions of instances (the SRAMs) on these layers
 set masters_with_shapes [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -224,10 +230,52 @@ foreach inst [$block getInsts] {
   if {![dict get $masters_with_shapes $name]} {
     continue
   }
-  # The whole outline counts as metal on every layer that the master uses
-  set box [$inst getBBox]
-  foreach layer [dict keys $layers_used] {
-    puts $shapes "$layer @[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  # Pin shapes under the pin's net, obstructions as the instance's own
+  set outline [$inst getBBox]
+  set width   [$master getWidth]
+  set height  [$master getHeight]
+  set orient  [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 877 "widen_tapers: [$inst getName] has orientation $orient"
+  }
+  foreach iterm [$inst getITerms] {
+    set net  [$iterm getNet]
+    set name [expr {$net eq "NULL" ? "@[$inst getName]" : [$net getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer ne "NULL" && [dict exists $layers_used [$layer getName]]} {
+        puts $shapes "[$layer getName] $name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+      }
+    }
+  }
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [dict exists $layers_used [$layer getName]]} {
+      set x0 [$obstruction xMin]
+      set y0 [$obstruction yMin]
+      set x1 [$obstruction xMax]
+      set y1 [$obstruction yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      set rect [list [expr {[$outline xMin] + $x0}] [expr {[$outline yMin] + $y0}] \
+                     [expr {[$outline xMin] + $x1}] [expr {[$outline yMin] + $y1}]]
+      puts $shapes "[$layer getName] @[$inst getName] $rect"
+    }
+  }
+}
+# Port shapes, under their nets
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [dict exists $layers_used [$layer getName]]} {
+        puts $shapes "[$layer getName] [[$bterm getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
   }
 }
 close $shapes

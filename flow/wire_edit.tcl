@@ -131,3 +131,40 @@ proc widen_path_centred {path layer ndr} {
   lset path 2 $new_body
   return $path
 }
+
+# Patches of a wire (RECT, relative to the last point, on the layer that the
+# path has there), each as {layer x0 y0 x1 y1}: the path iterator leaves
+# them out
+proc wire_patches {wire} {
+  set patches {}
+  set paths  [decode_wire $wire]
+  set layers [path_layers $paths]
+  set coordinate_at [dict create]
+  foreach path $paths layer $layers {
+    lassign $path start rule body
+    if {[lindex $start 0] ne "P"} {
+      set point [dict get $coordinate_at [lindex $start 1]]
+    }
+    foreach item $body {
+      switch [lindex $item 0] {
+        pt - px {
+          set point [lrange $item 2 3]
+          dict set coordinate_at [lindex $item 1] $point
+        }
+        via - tvia {
+          set via    [lindex $item 2]
+          set bottom [$via getBottomLayer]
+          set layer  [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+          dict set coordinate_at [lindex $item 1] $point
+        }
+        rect {
+          lassign [lrange $item 1 4] dx1 dy1 dx2 dy2
+          lassign $point x y
+          lappend patches [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                                       [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+        }
+      }
+    }
+  }
+  return $patches
+}
