@@ -185,9 +185,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # near each pin it reaches. flow/widen_tapers.tcl widens those segments and
 # the router's minimum-area patches on trunk nets again on the final round's
 # database, where the kit's Metal(n) spacing rules allow, as a metal-only
-# ECO; flow/trunk_reroute.tcl makes room for the rest by routing the signal
-# nets beside them again. The flow's final report then extracts again and
-# streams the GDS.
+# ECO. The flow's final report then extracts again and streams the GDS.
 # Variant trunk is the hand-off.
 TRUNK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/trunk
 FINAL_RESULTS := $(TRUNK_RESULTS)
@@ -199,22 +197,19 @@ trunk: eco
 TRUNK_LOGS  = $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk
 TRUNK_WIDEN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/widen_tapers.tcl
 
-# Widening, routing of the signal nets that stand in the way of the rest,
-# and widening again of what the router tapered anew
-$(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl flow/widen_tapers.py \
-                              flow/trunk_reroute.tcl flow/wire_edit.tcl
+# One widening pass. Routing the signal nets that stand beside the tapers
+# that stay was tried once (trunk_reroute.tcl of commit a0da4a4): the
+# detailed router took up every net of the routed database again, with 3,773
+# violations after its first pass, and the run was stopped (run record,
+# trunk widths).
+$(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl flow/widen_tapers.py flow/wire_edit.tcl
 	mkdir -p $(TRUNK_RESULTS) $(TRUNK_LOGS)
-	WIDEN_DB_IN=$(ECO_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_0_widen.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen_1 \
-	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen_1.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen_1.log; exit 1; }
-	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen_1.log
+	WIDEN_DB_IN=$(ECO_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_1_fill.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen \
+	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen.log; exit 1; }
+	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen.log
 	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(TRUNK_RESULTS)/1_2_yosys.v
-	TRUNK_BLOCKERS=$(TRUNK_RESULTS)/widen_1/blockers.txt $(ORFS) FLOW_VARIANT=trunk run \
-	  RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute
-	WIDEN_DB_IN=$(TRUNK_RESULTS)/6_0_reroute.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_1_fill.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen_2 \
-	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen_2.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen_2.log; exit 1; }
-	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen_2.log
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=trunk do-6_report do-gds
 	test -s $@

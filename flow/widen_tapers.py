@@ -23,9 +23,10 @@ within 2 um of the widening, the widenings already chosen included, and a
 choice is taken only if it adds no marker near it. A line that cannot be
 parsed stops the script.
 
-BLOCKERS gets, for each path that no choice can widen, the nets whose
+BLOCKERS gets, for each path that no choice can widen, the other nets whose
 shapes lie within 0.24 um of its centred widening: net index blocker ...
-(none where an instance's outline is among them), for trunk_reroute.tcl.
+(an SRAM's obstruction shows as @instance). It is a report: the flow does
+not move those nets.
 """
 
 import collections
@@ -220,8 +221,7 @@ def main():
                 break
             if kind == "C" and choice == "kept" and choices and choices[0][0] == "centred":
                 found = blocking_nets(grid, net, choices[0][1])
-                if found and not any(name.startswith("@") for name in found):
-                    blockers.append(f"{net} {index} " + " ".join(sorted(found)))
+                blockers.append(f"{net} {index} " + " ".join(sorted(found)))
             tally[(kind, choice)] += 1
             decision = f"{net} {index} {position} {choice}"
             if kind == "R" and chosen:

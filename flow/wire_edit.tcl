@@ -2,7 +2,7 @@
 # wire_edit.tcl : decode and encode routed wires of the database
 # ============================================================================
 
-# Shared by widen_tapers.tcl and trunk_reroute.tcl.
+# Used by widen_tapers.tcl.
 
 # ----------------------------------------------------------------------------
 # Wire decoding
