@@ -600,3 +600,51 @@ the fill grounded, on run 15's layout.
 Floating fill couples less than grounded fill, so with the clearance the
 loss from fill lies between 0 and 0.045 ns, and the bound misses by 3 ps.
 Setup with fill is therefore not proven.
+
+12. Clock trunks at the pins
+============================
+
+The clock tree's nets above the leaf drivers carry the rule
+``clock_double_width`` (0.40 um on Metal2 to Metal5, twice the minimum). The
+detailed router narrows such a wire to the minimum width within a few tracks
+of every instance pin that it reaches (a pin taper), and adds minimum-width
+patches beside via pads for the minimum area; this OpenROAD has no switch
+that stops the taper. The trunk stage (``make trunk``, variant ``trunk``,
+``flow/widen_tapers.tcl``) widens both on the final repair round's database,
+as a metal-only change, and the flow's final report then extracts and
+streams the GDS again. Each tapered segment and each narrow patch gets the
+first of these that keeps the kit's Metal(n) rules for space and notch
+(Mn.b, 0.21 um), space to a wide line over a parallel run of more than 1 um
+(Mn.e, 0.24 um) and width (Mn.a), checked with KLayout's library on every
+shape within 2 um, the widenings already made, SRAM pin and obstruction
+shapes and port shapes included:
+
+.. table:: Widening choices
+
+   ============ ==============================================================
+   Choice       Metal
+   ============ ==============================================================
+   centred      the segment takes the rule's width about its centre line; its
+                end extensions stay as they were; a patch grows to 0.40 um
+                about its centre
+   one-sided    a minimum-width patch beside the segment, on the side that is
+                free, makes the metal 0.40 um wide; a patch grows from one
+                long edge
+   kept         none of the above is clean: the taper stays
+   ============ ==============================================================
+
+For each taper that stays, ``widen_tapers.py`` lists the nets within
+0.24 um of its centred widening (``trunk/widen/blockers.txt``), as a report.
+Routing those signal nets again was tried once: the detailed router took up
+every net of the routed database, and the run was stopped (run record,
+trunk widths).
+
+The project's trunk width check (``make check-trunk-width``,
+``flow/checks/trunk_width.tcl`` and ``trunk_width.py``) reads each path
+segment of a trunk net at its path's width across its direction, and each
+patch at its smaller side; a shape narrower than twice the minimum passes
+only where it lies inside the part of the net's merged metal that is at
+least that wide (the kit deck's way of finding wide metal). Before this
+stage, the check read each segment's box at its smaller side and left the
+patches out, so it counted short wide segments as narrow and missed the
+narrow patches.

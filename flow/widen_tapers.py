@@ -3,7 +3,8 @@
 
 Usage: widen_tapers.py CANDIDATES SHAPES DECISIONS BLOCKERS
 
-CANDIDATES has one line per tapered path and one per narrow patch:
+CANDIDATES starts with the manufacturing grid (G grid), on which every new
+edge lies, and has one line per tapered path and one per narrow patch:
     C net index - layer min_width rule_width x y ext x y ext ...
     R net index position layer min_width rule_width x y x0 y0 x1 y1
 (a patch is relative to the point x y before it).
@@ -131,19 +132,23 @@ def options(points, width, wide):
     return result
 
 
-def spans(low, high, wide):
-    """Ways to make a span at least wide: about its centre, or from either end."""
+def spans(low, high, wide, grid):
+    """Ways to make a span at least wide: about its centre (on the grid), or
+    from either end."""
     if high - low >= wide:
         return [("centred", (low, high))]
-    centre = (low + high) // 2
-    return [("centred", (centre - wide // 2, centre + wide // 2)),
+    start = (low + high - wide) // 2
+    start -= start % grid
+    if start + wide < high:
+        start += grid
+    return [("centred", (start, start + wide)),
             ("plus", (low, low + wide)), ("minus", (high - wide, high))]
 
 
-def patch_options(box, wide):
+def patch_options(box, wide, grid):
     """A narrow patch grown to the rule width, each choice as (name, [patch])."""
-    xs = spans(box.left, box.right, wide)
-    ys = spans(box.bottom, box.top, wide)
+    xs = spans(box.left, box.right, wide, grid)
+    ys = spans(box.bottom, box.top, wide, grid)
     if len(xs) > 1 and len(ys) > 1:
         # Narrow both ways: the choices in x, centred in y
         ys = ys[:1]
@@ -184,9 +189,15 @@ def main():
     layers = read_shapes(shapes_path)
     tally = collections.Counter()
     decisions = []
+    grid_step = None
     with open(candidates_path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
+            if number == 1:
+                if len(fields) != 2 or fields[0] != "G" or int(fields[1]) <= 0:
+                    fail(f"{candidates_path}:1: no manufacturing grid line")
+                grid_step = int(fields[1])
+                continue
             try:
                 kind, net, index, position, layer = fields[:5]
                 width, wide = int(fields[5]), int(fields[6])
@@ -196,7 +207,7 @@ def main():
                     choices = options(points, width, wide)
                 elif kind == "R" and position != "-" and len(values) == 6:
                     anchor = values[:2]
-                    choices = patch_options(kdb.Box(*values[2:6]), wide)
+                    choices = patch_options(kdb.Box(*values[2:6]), wide, grid_step)
                 else:
                     raise ValueError
             except (ValueError, IndexError):
@@ -215,6 +226,9 @@ def main():
                 after = before + new
                 if markers(after, zone) > markers(before, zone):
                     continue
+                for box in boxes:
+                    if any(value % grid_step for value in (box.left, box.bottom, box.right, box.top)):
+                        fail(f"{candidates_path}:{number}: {name} gives {box}, off the {grid_step} grid")
                 choice, chosen = name, boxes
                 for box in boxes:
                     add_shape(grid, net, box)

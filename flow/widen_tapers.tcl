@@ -55,6 +55,8 @@ if {[llength $trunk] == 0} {
 }
 
 set candidates [open $work/candidates.txt w]
+# The manufacturing grid, which every new edge keeps
+puts $candidates "G [$tech getManufacturingGrid]"
 set decoded [dict create]
 set layers_used [dict create]
 set count 0
