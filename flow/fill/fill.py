@@ -53,9 +53,13 @@ METALS = {
 }
 
 # Clearance of metal fill to critical wires (um), on their own layer and on
-# the two layers above and below, where fill would sit over or under the wire
-CRITICAL_SAME_UM     = 2.0
-CRITICAL_ADJACENT_UM = 1.0
+# the two layers above and below, where fill would sit over or under the wire.
+# At 2.0 and 1.0 um the fill tied to ground still added 26 and 36 fF to the
+# two long nets of the worst path (u_match.compare_tag_error[7]) and took
+# setup at slow to -0.004 ns (make fill-timing, run 19); at 3.0 and 2.0 um it
+# gave +0.013 ns on the same database.
+CRITICAL_SAME_UM     = 3.0
+CRITICAL_ADJACENT_UM = 2.0
 METAL_ORDER          = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Activ fill: kit spacing (um) to each layer that it must clear

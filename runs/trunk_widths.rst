@@ -1,0 +1,87 @@
+.. ============================================================================
+.. trunk_widths.rst : clock trunks widened at the pins on run 15's layout
+.. ============================================================================
+
+====================================================
+Run 19: clock trunk widths at the pins
+====================================================
+
+1. Run
+======
+
+Run 19 is run 15's hand-off database (variant ``eco``) through the new trunk
+stage (variant ``trunk``, ``flow/widen_tapers.tcl``, floorplan and power grid
+description, section 12), then the fill, the views, the sign-off command
+whole with ``--record`` and the project's checks. A clone of commit
+``56789c8`` read run 15's flow folder and ran each step with the Makefile's
+own commands (``make .../trunk/6_final.gds``, the fill's GDS rule, ``make
+views`` and the check targets, with the finished stages marked old so that
+make did not rebuild them). The trunk stage took 9 minutes on 4 threads,
+the widening itself 1 minute 25 seconds.
+
+2. Trunk check before the stage
+===============================
+
+The trunk width check was rewritten for this stage (commit ``17d8c97`` and
+later). The old check read each wire segment's box at its smaller side and
+used the path iterator, which leaves out patches (RECT in a wire). It so
+counted short segments of full width as narrow, and did not see the router's
+minimum-area patches on trunk nets. On run 15's database the two checks give:
+
+.. table:: Trunk width check on run 15's database
+
+   ============================================ ============ =============
+   Check                                        Narrow       Pin tapers
+   ============================================ ============ =============
+   old (shapes at their smaller side, no        1            3,560
+   patches; run 15's record)
+   new (segments at their path's width,         117          4,650
+   patches at their smaller side)
+   ============================================ ============ =============
+
+The 117 narrow shapes of the new check are minimum-area patches of 0.20 x
+0.57 um on Metal3 and Metal4 more than 2 um from a pin.
+
+3. Widening
+===========
+
+.. table:: Trunk stage on run 15's database (``trunk/widen``)
+
+   ===================================== ======= =========== ======
+   Item                                  Centred One-sided   Kept
+   ===================================== ======= =========== ======
+   tapered paths (3,561)                 3,240   285         36
+   narrow patches (1,598)                1,572   23          3
+   ===================================== ======= =========== ======
+
+Of the 36 tapers kept, 30 have only signal wires within 0.24 um of their
+centred widening on both sides, 4 an SRAM's pins or obstructions, and 2 a
+clock leaf net or the ground grid (``trunk/widen/blockers.txt``).
+
+The check then gives 0 narrow shapes and 42 pin tapers, the longest
+3.56 um, all on Metal2 (``make check-trunk-width``, run 19): the rule is
+still not met.
+
+Three earlier trunk runs on the same database were stopped or failed, and
+each taught the stage something:
+
+- The first widening saw neither the patches of other nets nor the SRAMs'
+  real pin and obstruction shapes (it took an SRAM's outline as one shape,
+  which hid the spacing to it). The kit's Metal(n) and via rules, run alone
+  on its GDS, found 8 Mn.b and 1 Mn.e markers on Metal2. The stage now reads
+  every patch, the SRAMs' shapes and the ports' shapes.
+- Routing the signal nets beside the kept tapers again (``trunk_reroute.tcl``
+  of commit ``a0da4a4``: 22 segments widened, 25 nets' wires removed) made
+  the detailed router take up every net of the database, with 3,773
+  violations after its first pass. The run was stopped after that pass; the
+  flow keeps one widening pass.
+- The second widening passed the kit's metal rules but grew 22 patches about
+  a centre that was off the 5 nm grid. Sign-off's routing check found 40
+  off-grid points on Metal2 and Metal3, and that sign-off run was stopped.
+  Patches now grow about a centre on the grid, and an off-grid result stops
+  the stage.
+
+4. Sign-off
+===========
+
+To be written from the sign-off run of run 19.
