@@ -535,8 +535,10 @@ as listed below.
    Metal2, 3, 5 0.6 um from drawn metal, pins and via pads, off the SRAMs
    Metal4       1.0 um from drawn metal, off the SRAMs, whose supply pins run
                 on Metal4
-   Metal1 to 5  3.0 um from critical wires on the same layer and 2.0 um from
+   Metal1 to 4  3.0 um from critical wires on the same layer and 2.0 um from
                 those on the two layers above and below
+   Metal5       2.0 um from critical wires on Metal5 and 1.0 um from those on
+                Metal3 and Metal4
    Activ        outside every cell and SRAM outline, at the kit's spacing to
                 Activ, Cont, GatPoly, NWell, nBuLay and the transistor marker
    GatPoly      none, since the cells alone give 19.4% against the kit's 15%

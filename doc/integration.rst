@@ -19,14 +19,16 @@ in the Wimble-STCH floorplan and power grid description.
 ========
 
 The hand-off views are built by ``make views`` into ``build/views/`` from
-the final database of the repair stage (``make eco``), as listed below.
+the final database of the trunk stage (``make trunk``), which follows the
+repair stage, as listed below.
 
 .. table:: Hand-off views
 
    =================== =========================================================
    View                Contents
    =================== =========================================================
-   ``stch.gds``        layout, streamed from the final database
+   ``stch.gds``        layout, streamed from the final database, with metal and
+                       Activ fill
    ``stch.lef``        abstract with pins on Metal4 and the supply taps
    ``stch_CORNER.lib`` timing view of each corner, each written in a session
                        with only that corner loaded, from the constraints

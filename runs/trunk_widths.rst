@@ -81,7 +81,50 @@ each taught the stage something:
   Patches now grow about a centre on the grid, and an off-grid result stops
   the stage.
 
-4. Sign-off
-===========
+4. Sign-off and checks of run 19
+================================
 
-To be written from the sign-off run of run 19.
+The fill was streamed with the critical wire clearances of run 18 (2.0 um
+on the same layer, 1.0 um on the layers either side); the kit's Metal(n),
+Metal1, via and off-grid rules, run alone on the GDS before fill, found no
+marker (24 minutes, most of it the off-grid rules on one thread).
+
+.. table:: Sign-off of run 19 (whole run, ``--record``, 6 threads)
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   verdict                       SIGNOFF PASS, 28 checks passed
+   routing                       6 of 6 (868 s)
+   DRC, main and density rules   3 of 3 (2,618 s); densities as run 18 within
+                                 0.02 points (Metal2 41.75%)
+   LVS                           10 of 10 (1,816 s)
+   setup, slow                   +0.042 ns
+   hold, fast                    +0.058 ns
+   recovery, slow                +1.312 ns
+   power, workload               310.34 mW
+   IR drop                       0.66%
+   ============================= =============================================
+
+.. table:: Project checks of run 19
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   clock latency, core_clk       2.659 / 0.452 ns slow, 1.710 / 0.258 typical,
+                                 1.202 / 0.193 fast; SRAM advance 0.281 ns
+   clock slew                    0.210 ns worst, slow
+   trunk width                   0 narrow, 42 pin tapers: fail
+   trunk and latency cases       each fails as expected, the new patch case
+                                 included
+   final layout                  pass, 57.2% utilization
+   scan shift and its case       16 chains, 0 wrong bits; case fails
+   four-state, final netlist     pass
+   supply electromigration       44.2% worst (Metal1), pass; case fails
+   fill timing (grounded bound)  +0.042 ns without fill, -0.004 ns with it
+   ============================= =============================================
+
+Setup, hold and recovery are run 15's to the picosecond, the clock figures
+within 1 ps (core_clk insertion 2.659 against 2.658 ns at slow) and the
+workload power 310.34 against 310.33 mW: the wider metal at the pins changes
+the clock nets' extraction very little.

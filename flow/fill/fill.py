@@ -57,9 +57,12 @@ METALS = {
 # At 2.0 and 1.0 um the fill tied to ground still added 26 and 36 fF to the
 # two long nets of the worst path (u_match.compare_tag_error[7]) and took
 # setup at slow to -0.004 ns (make fill-timing, run 19); at 3.0 and 2.0 um it
-# gave +0.013 ns on the same database.
+# gave +0.013 ns, but three 800 um windows over the SRAMs, which take no
+# fill, fell under the kit's 25% on Metal5 (M5Fil.h, run 20). Metal5 fill
+# keeps the smaller clearances: +0.009 ns, with Metal5 fill as in run 19.
 CRITICAL_SAME_UM     = 3.0
 CRITICAL_ADJACENT_UM = 2.0
+CRITICAL_METAL5_UM   = (2.0, 1.0)
 METAL_ORDER          = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Activ fill: kit spacing (um) to each layer that it must clear
@@ -157,8 +160,9 @@ def critical_wires(path, name):
                 same.insert(box)
             elif distance <= 2:
                 adjacent.insert(box)
-    region += same.sized(um(CRITICAL_SAME_UM))
-    region += adjacent.sized(um(CRITICAL_ADJACENT_UM))
+    same_um, adjacent_um = CRITICAL_METAL5_UM if name == "Metal5" else (CRITICAL_SAME_UM, CRITICAL_ADJACENT_UM)
+    region += same.sized(um(same_um))
+    region += adjacent.sized(um(adjacent_um))
     return region
 
 
