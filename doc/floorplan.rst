@@ -553,21 +553,21 @@ paths, 1,860 nets and 14,523 wire segments). The clearances above the kit's
 window over the kit's minimum. The table
 below gives the global densities that the kit's density rules print for run
 15's layout, without fill (the rules run alone on its GDS) and with fill
-(sign-off's density check, run 18).
+(sign-off's density check, run 18, and run 21 after the trunk stage).
 
 .. table:: Global density of run 15's layout
 
-   ========== =========== ========== ============
-   Layer      Without     With fill  Kit's range
-   ========== =========== ========== ============
-   Activ      31.41%      35.04%     35 to 55%
-   GatPoly    19.43%      19.43%     15% at least
-   Metal1     26.29%      41.79%     35 to 60%
-   Metal2     20.93%      41.73%     35 to 60%
-   Metal3     24.34%      45.50%     35 to 60%
-   Metal4     22.05%      42.40%     35 to 60%
-   Metal5     10.09%      40.41%     35 to 60%
-   ========== =========== ========== ============
+   ========== =========== ========== ========== ============
+   Layer      Without     Run 18     Run 21     Kit's range
+   ========== =========== ========== ========== ============
+   Activ      31.41%      35.04%     35.04%     35 to 55%
+   GatPoly    19.43%      19.43%     19.43%     15% at least
+   Metal1     26.29%      41.79%     41.04%     35 to 60%
+   Metal2     20.93%      41.73%     40.49%     35 to 60%
+   Metal3     24.34%      45.50%     44.39%     35 to 60%
+   Metal4     22.05%      42.40%     40.96%     35 to 60%
+   Metal5     10.09%      40.41%     40.41%     35 to 60%
+   ========== =========== ========== ========== ============
 
 Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
 cells with almost no Activ, and only 0.31 mm2 of the core lies outside every
@@ -575,17 +575,21 @@ cell outline, so a change to the rows or the border can take it under 35%.
 The cure is more Activ in the rows, such as decap cells placed before
 detailed routing, which needs a new routed database. The lowest metal
 windows lie over the SRAMs, which take no fill. The kit's rules report only
-windows that fail and found none in runs 17 and 18; an estimate outside the
-flow in the same 800 um windows put the lowest of run 17's fill, without the
-critical wire clearance, at 27.9% (Metal2) and 28.2% (Metal5), against the
-kit's 25%. Run 18's windows were not estimated.
+windows that fail and found none in runs 17, 18, 19 and 21; an estimate
+outside the flow in the same 800 um windows put the lowest of run 17's fill,
+without the critical wire clearance, at 27.9% (Metal2) and 28.2% (Metal5),
+against the kit's 25%. With 3.0 / 2.0 um on Metal5 as well (run 20), three
+Metal5 windows over the SRAMs fell under 25% (M5Fil.h), which is why Metal5
+keeps the smaller clearances. The windows of runs 18 to 21 were not
+estimated.
 
 The extraction cannot model floating fill. ``make fill-timing`` bounds its
 effect instead: it extracts the hand-off database once without fill and once
 with the fill tied to ground, scales both by the slow corner's 12%, and
 times the register and SRAM endpoints at slow. Without fill it gives the
 sign-off figure (+0.042 ns). The table below gives the worst setup slack with
-the fill grounded, on run 15's layout.
+the fill grounded, on run 15's layout (runs 17 and 18) and on the same layout
+after the trunk stage (runs 19 to 21).
 
 .. table:: Setup at slow with the fill tied to ground
 
@@ -596,57 +600,14 @@ the fill grounded, on run 15's layout.
                                                     read register
    without the critical wire clearance -0.197 ns    ``u_match.compare_tag_error[7]``
    (run 17)
-   with it (run 18)                    -0.003 ns    ``u_match.compare_tag_error[7]``
+   2.0 / 1.0 um from critical wires    -0.003 ns    ``u_match.compare_tag_error[7]``
+   (run 18; run 19: -0.004 ns)
+   3.0 / 2.0 um on Metal1 to 4,        +0.009 ns    ``u_match.compare_tag_error[7]``
+   2.0 / 1.0 um on Metal5 (run 21)
    =================================== ============ ================================
 
-Floating fill couples less than grounded fill, so with the clearance the
-loss from fill lies between 0 and 0.045 ns, and the bound misses by 3 ps.
-Setup with fill is therefore not proven.
-
-12. Clock trunks at the pins
-============================
-
-The clock tree's nets above the leaf drivers carry the rule
-``clock_double_width`` (0.40 um on Metal2 to Metal5, twice the minimum). The
-detailed router narrows such a wire to the minimum width within a few tracks
-of every instance pin that it reaches (a pin taper), and adds minimum-width
-patches beside via pads for the minimum area; this OpenROAD has no switch
-that stops the taper. The trunk stage (``make trunk``, variant ``trunk``,
-``flow/widen_tapers.tcl``) widens both on the final repair round's database,
-as a metal-only change, and the flow's final report then extracts and
-streams the GDS again. Each tapered segment and each narrow patch gets the
-first of these that keeps the kit's Metal(n) rules for space and notch
-(Mn.b, 0.21 um), space to a wide line over a parallel run of more than 1 um
-(Mn.e, 0.24 um) and width (Mn.a), checked with KLayout's library on every
-shape within 2 um, the widenings already made, SRAM pin and obstruction
-shapes and port shapes included:
-
-.. table:: Widening choices
-
-   ============ ==============================================================
-   Choice       Metal
-   ============ ==============================================================
-   centred      the segment takes the rule's width about its centre line; its
-                end extensions stay as they were; a patch grows to 0.40 um
-                about its centre
-   one-sided    a minimum-width patch beside the segment, on the side that is
-                free, makes the metal 0.40 um wide; a patch grows from one
-                long edge
-   kept         none of the above is clean: the taper stays
-   ============ ==============================================================
-
-For each taper that stays, ``widen_tapers.py`` lists the nets within
-0.24 um of its centred widening (``trunk/widen/blockers.txt``), as a report.
-Routing those signal nets again was tried once: the detailed router took up
-every net of the routed database, and the run was stopped (run record,
-trunk widths).
-
-The project's trunk width check (``make check-trunk-width``,
-``flow/checks/trunk_width.tcl`` and ``trunk_width.py``) reads each path
-segment of a trunk net at its path's width across its direction, and each
-patch at its smaller side; a shape narrower than twice the minimum passes
-only where it lies inside the part of the net's merged metal that is at
-least that wide (the kit deck's way of finding wide metal). Before this
-stage, the check read each segment's box at its smaller side and left the
-patches out, so it counted short wide segments as narrow and missed the
-narrow patches.
+Floating fill couples less than grounded fill, so with run 21's clearances
+the fill costs at most 0.033 ns of setup at slow and setup with fill is met
+by this bound. The bound rests on the flow's extraction rules, which model
+the grounded fill as any other grounded metal; no tool here extracts
+floating fill.

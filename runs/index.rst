@@ -19,7 +19,7 @@ The DRC count is the router's; the first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
 11). ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/stch.toml --record``), not by hand; the committed
-file is that of run 18's whole run.
+file is that of run 21's whole run.
 
 .. table:: Runs
 
@@ -41,7 +41,10 @@ file is that of run 18's whole run.
    13 final_round    GDS, repair   -0.088 (s/o) -0.12 (s/o) met (s/o)     0        0 (s/o)    30,523 1,036,523
    14 final_round    GDS, repair   +0.040 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,598
    15 final_round    GDS, repair   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
-   16 second_rebuild GDS, round 2 -            -           -             0        -          30,523 -
+   16 second_rebuild sign-off      +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    17 fill           GDS, fill     +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    18 fill           GDS, fill     +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
+   19 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
+   20 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        M5Fil.h 3  30,523 1,036,628
+   21 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

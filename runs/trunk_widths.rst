@@ -128,3 +128,63 @@ Setup, hold and recovery are run 15's to the picosecond, the clock figures
 within 1 ps (core_clk insertion 2.659 against 2.658 ns at slow) and the
 workload power 310.34 against 310.33 mW: the wider metal at the pins changes
 the clock nets' extraction very little.
+
+5. Runs 20 and 21: fill clearance to critical wires
+===================================================
+
+Run 19's fill, with the clearances of run 18, gave a grounded-fill bound of
+-0.004 ns at ``u_match.compare_tag_error[7]`` (``make fill-timing``). The
+path report with and without the grounded fill showed where: the two long
+nets of the path, driven by ``wire14382`` (``buf_16``) and
+``eco_strong_design_014909`` (``buf_8``), gained 36 and 26 fF (to 0.286 and
+0.671 pF at slow), which added 14 and 23 ps to their stages and 28 ps to the
+next cell's delay through the slower slew. Both nets are critical wires, so
+the fill already kept 2.0 um from them on their layer and 1.0 um on the two
+layers either side; the rest came from fill just beyond those distances.
+
+Run 20 kept the fill 3.0 um (same layer) and 2.0 um (two layers either side)
+from critical wires on every metal (commit ``4d16216``). The bound rose to
++0.013 ns, but the sign-off run failed on the kit's density rules: three
+800 um Metal5 windows, over the SRAMs, which take no fill, fell under 25%
+(M5Fil.h, at x = 1,200, 1,600 and 2,000 um, y = 800 um). Everything else
+passed (27 checks), with global densities of Activ 35.04%, Metal1 41.04%,
+Metal2 40.49%, Metal3 44.39%, Metal4 40.96% and Metal5 39.06%.
+
+Run 21 (commit ``e18346e``) keeps the larger clearances on Metal1 to Metal4
+and run 19's on Metal5, whose fill is then run 19's. A scratch run of the
+fill script on run 19's database gave a bound of +0.009 ns before the
+change was committed.
+
+.. table:: Sign-off of run 21 (whole run, ``--record``, 6 threads)
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   verdict                       SIGNOFF PASS, 28 checks passed
+   routing                       6 of 6 (696 s)
+   DRC, main and density rules   3 of 3 (2,119 s)
+   LVS                           10 of 10 (2,184 s)
+   global densities              Activ 35.04%, GatPoly 19.43%, Metal1 41.04%,
+                                 Metal2 40.49%, Metal3 44.39%, Metal4 40.96%,
+                                 Metal5 40.41%
+   setup, slow                   +0.042 ns (0.042367)
+   hold, fast                    +0.058 ns (0.057937)
+   power, workload               310.34 mW
+   fill timing (grounded bound)  +0.042 ns without fill, +0.009 ns with it,
+                                 at ``u_match.compare_tag_error[7]``
+   ============================= =============================================
+
+Run 21 is the hand-off; ``runs/signoff.csv`` is its record. Against run
+18's record, setup moved from 0.042031 to 0.042367 ns, hold from 0.058057 to
+0.057937 ns and power from 310.328 to 310.338 mW, from the wider clock metal
+at the pins. The project's checks read only the database and netlist, which
+are run 19's, and were not run again.
+
+6. Open
+=======
+
+The trunk rule is still not met at 42 shapes (``signoff/pending``). Each
+sits beside signal wires, an SRAM's shapes, a clock leaf net or the ground
+grid within the kit's spacing on both sides. Closing it needs those wires to
+move, which the detailed router here does only by taking up every net, or a
+router that keeps the trunk rule up to the pin.

@@ -11,59 +11,68 @@ two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
 ![Routed block](doc/stch_routed.png)
 
-The picture is the routed GDS of run 15 before fill, with the TopMetal
-supply grid hidden (`make layout-image-final`).
+The picture is the routed GDS of run 19 (the trunk stage) before fill, with
+the TopMetal supply grid hidden (`make layout-image-final`); at this scale
+it is the same image, to the byte, as run 15's.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on run 18, which is run 15's
-layout with metal and Activ fill in its GDS, judged with the kit's density
-rules as well (28 checks passed).
-The project's trunk width check fails at pin tapers and one short segment,
-so the specification's trunk rule stays open. The RTL is frozen at
-commit `d876bab` with the pin order of `flow/pin_order.txt` (integration
-notes, RTL freeze).
+The sign-off command gives **SIGNOFF PASS** on run 21, the hand-off: run
+15's layout with the clock trunks widened at the pins (the trunk stage) and
+with metal and Activ fill, judged with the kit's density rules as well (28
+checks passed). The project's trunk width check still fails, at 42 shapes
+(36 pin tapers and 3 patches) that no widening fits, so the specification's
+trunk rule stays open.
+The RTL is frozen at commit `d876bab` with the pin order of
+`flow/pin_order.txt` (integration notes, RTL freeze).
 
-The layout figures below come from run 15 (`runs/final_round.rst`). It took
-run 12's layout through repair rounds one to three, a rebuild from an empty
-build folder of the flow of commit `2f16585`, and then ran the final repair
-round of commit `3d6a730`, with the hand-off views written; the project's
-checks ran beside its sign-off run (`make signoff`). Runs 17 and 18
-(`runs/fill.rst`) added metal and Activ fill to run 15's GDS and ran the
-sign-off command whole with `--record`, with the bench's SRAM enable rule
-check of commit `e0319a4`. Run 18 is the hand-off: its fill, of commit
-`c740ee0`, keeps clear of the wires that bind setup, and `runs/signoff.csv`
-is from its run. Later commits change only records, `signoff/pending` and
-this README. Each run has a record in
-`runs/`; `signoff/pending` lists what is open.
+Run 15 (`runs/final_round.rst`) took run 12's layout through repair rounds
+one to three, a rebuild from an empty build folder of the flow of commit
+`2f16585`, and then ran the final repair round of commit `3d6a730`. Run 16
+(`runs/second_rebuild.rst`) rebuilt that flow from an empty build folder:
+every stage to the final repair round came out identical to run 15's, and
+its sign-off run gave SIGNOFF PASS with every figure of run 18's record. Run 19
+(`runs/trunk_widths.rst`, commit `56789c8`) put run 15's database through the
+trunk stage (`make trunk`), which widens 3,525 of 3,561 pin tapers and 1,595
+of 1,598 minimum-area patches on the trunk nets, and ran the sign-off command
+whole and the project's checks; the stage gave the same result on run 16's
+database. Run 21 (commit `e18346e`) is run 19's database with the fill kept
+3.0 um (same layer) and 2.0 um (two layers either side) from critical wires
+on Metal1 to Metal4; run 20, with those clearances on Metal5 too, failed the
+kit's Metal5 window density over the SRAMs. `runs/signoff.csv` is from run
+21's whole sign-off run with `--record`. Figures that the fill cannot change
+(the project's checks) are run 19's. Commits after `e18346e` change only
+run records, documents, `signoff/pending`, `runs/signoff.csv` and this
+README. Each run has
+a record in `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 18 whole sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 21 whole sign-off |
 | Throughput | 100% | 100.00% | sign-off bench, `test=workload` |
-| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 18 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 18 sign-off |
-| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 18 sign-off |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 21 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 21 sign-off |
+| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 21 sign-off |
 | Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
-| Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 15 |
-| Setup, slow corner | 0 | +0.042 ns | run 15 sign-off |
-| Hold, recovery, all corners and modes | 0 | met; hold +0.058 ns, recovery +1.312 ns | run 15 sign-off |
-| Slew and capacitance | Liberty limits | met at every corner and mode | run 15 sign-off |
-| Port buffers | every port | pass | run 15 sign-off |
-| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.658 / 0.452 ns slow, 1.709 / 0.258 typical, 1.202 / 0.193 fast | `make check-clock-latency`, run 15 |
-| SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 15 |
-| Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 15 |
-| Trunk width | 2x minimum above leaves | 1 segment of 1.04 um at minimum width, 3,560 pin tapers (open) | `make check-trunk-width`, run 15 |
-| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 18 sign-off |
-| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 18 sign-off |
-| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 45.50% | run 18 sign-off |
-| Setup at slow with the fill tied to ground (upper bound) | 0 | -0.003 ns, against +0.042 ns without fill (open) | `make fill-timing`, run 18 |
-| Power at the full-occupancy workload | | 310.33 mW at typical | run 15 sign-off |
-| Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 15 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.8%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 15 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 15 |
-| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 15 |
-| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 15 |
+| Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 19 |
+| Setup, slow corner | 0 | +0.042 ns | run 21 sign-off |
+| Hold, recovery, all corners and modes | 0 | met; hold +0.058 ns, recovery +1.312 ns | run 21 sign-off |
+| Slew and capacitance | Liberty limits | met at every corner and mode | run 21 sign-off |
+| Port buffers | every port | pass | run 21 sign-off |
+| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.659 / 0.452 ns slow, 1.710 / 0.258 typical, 1.202 / 0.193 fast | `make check-clock-latency`, run 19 |
+| SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 19 |
+| Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 19 |
+| Trunk width | 2x minimum above leaves | 0 narrow segments; 42 Metal2 shapes at minimum width within 2 um of a pin (36 pin tapers, 3 patches; 3,561 tapers and 1,598 patches before the trunk stage) (open) | `make check-trunk-width`, run 19 |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 21 sign-off |
+| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 21 sign-off |
+| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 21 sign-off |
+| Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.042 ns without fill | `make fill-timing`, run 21 |
+| Power at the full-occupancy workload | | 310.34 mW at typical | run 21 sign-off |
+| Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 21 sign-off |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.7%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 19 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 19 |
+| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 19 |
+| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 19 |
 
 DRC: the sign-off command runs the kit's main rules (back end, front end,
 wells), its density rules where configured, and, unless told otherwise, its
@@ -75,7 +84,7 @@ layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
 of a block over 10,000 cells does; **the kit's extra rules are not run on
 this block**. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
-all), and on runs 12 to 18. The density rules (`[decks] density`) run on
+all), and on runs 12 to 19 and 21; run 20 failed the Metal5 window density. The density rules (`[decks] density`) run on
 the GDS with the project's metal and Activ fill (`make fill`), which is
 added to the GDS alone, so the extraction that sign-off times does not see
 it. Activ meets its global minimum of 35% by 0.04 points.
@@ -83,20 +92,17 @@ it. Activ meets its global minimum of 35% by 0.04 points.
 What is closed: the specification, interface and review documents, the
 full-size RTL and its freeze, the reference model and bench, constraints for
 both modes, the flow from synthesis to GDS with scan chains, clock tree,
-power grid and a repair stage of four rounds on the routed database, the
-hand-off views, the project's own checks with their failing cases, a whole
-sign-off run and its record, setup, hold and the electrical limits at every corner, the SRAM clock
-advance, metal and Activ fill with DRC on the kit's main and density rules,
-the SRAM datasheet's enable rule in the bench, and CI.
-What is open: the trunk width at pin tapers and one segment, and setup with
-the fill's capacitance, which the sign-off extraction does not see; with the
-fill tied to ground, an upper bound, setup at slow is -0.003 ns
-(`make fill-timing`, run 18; -0.197 ns in run 17 before the fill kept clear
-of critical wires). The kit's extra DRC rules are not run. The clean rebuild of the current flow (run 16,
-`runs/second_rebuild.rst`) has not finished: its base layout and first two repair rounds came out identical to run
-12's, and rounds three and four, the fill and the sign-off run had not
-finished. Flat timing
-across a hierarchy does not apply, because the block is one flat level.
+power grid, a repair stage of four rounds on the routed database and the
+trunk stage, the hand-off views, the project's own checks with their failing
+cases, a whole sign-off run and its record, setup, hold and the electrical
+limits at every corner, the SRAM clock advance, metal and Activ fill with DRC
+on the kit's main and density rules, setup with the fill tied to ground (an
+upper bound of the fill's effect, which the sign-off extraction does not
+see: +0.009 ns, run 21), the SRAM datasheet's enable rule in the bench, a
+clean rebuild of the flow that repeats run 15 exactly (run 16), and CI.
+What is open: the trunk width at 42 pin tapers (`signoff/pending`). The
+kit's extra DRC rules are not run. Flat timing across a hierarchy does not
+apply, because the block is one flat level.
 
 ## Tools
 
@@ -110,12 +116,13 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule case; 943 s in a clean clone at commit `1c1b59c` with a bare environment (PATH and PDK_ROOT only), beside a flow run and a sign-off run |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule case; 909 s in a clean clone at commit `4d16216` with a bare environment (PATH and PDK_ROOT only), beside a flow run and a sign-off run |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
-| `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco, the last the hand-off) |
-| `make fill` | metal and Activ fill added to the hand-off GDS (`6_final_fill.gds`), which sign-off reads |
+| `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco) |
+| `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the final round's database, with its final report and GDS (variant trunk, the hand-off) |
+| `make fill` | metal and Activ fill added to the hand-off GDS (`trunk/6_final_fill.gds`), which sign-off reads |
 | `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
 | `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
 | `make sram-rule-case` | the BIST run on an RTL copy with one SRAM function enable stuck at 1, which must fail the SRAM enable rule |
