@@ -39,8 +39,11 @@ minimum-area patches on trunk nets. On run 15's database the two checks give:
    patches at their smaller side)
    ============================================ ============ =============
 
-The 117 narrow shapes of the new check are minimum-area patches of 0.20 x
-0.57 um on Metal3 and Metal4 more than 2 um from a pin.
+Of the 117 narrow shapes of the new check, 116 are minimum-area patches of
+0.20 x 0.57 um more than 2 um from a pin (108 on Metal3, 8 on Metal4), and one
+is the 1.04 um Metal2 segment that the old check found. Of the 4,650 pin
+tapers, 3,558 are path segments on Metal2 and 1,092 are patches (1,033 on
+Metal2, 54 on Metal3, 5 on Metal4).
 
 3. Widening
 ===========
@@ -59,8 +62,11 @@ centred widening on both sides, 4 an SRAM's pins or obstructions, and 2 a
 clock leaf net or the ground grid (``trunk/widen/blockers.txt``).
 
 The check then gives 0 narrow shapes and 42 pin tapers, the longest
-3.56 um, all on Metal2 (``make check-trunk-width``, run 19): the rule is
-still not met.
+3.56 um (``make check-trunk-width``, run 19): the 36 tapered segments kept
+(Metal2), the 3 patches kept (2 on Metal2, 1 on Metal3), and 3 one-sided
+patches on Metal2 beside segments only 60 nm long, whose metal ends 0.26 um
+long beyond the end of the wide wire, narrower than the check's 0.40 um
+square. The rule is still not met.
 
 Three earlier trunk runs on the same database were stopped or failed, and
 each taught the stage something:

@@ -21,8 +21,9 @@ The sign-off command gives **SIGNOFF PASS** on run 21, the hand-off: run
 15's layout with the clock trunks widened at the pins (the trunk stage) and
 with metal and Activ fill, judged with the kit's density rules as well (28
 checks passed). The project's trunk width check still fails, at 42 shapes
-(36 pin tapers and 3 patches) that no widening fits, so the specification's
-trunk rule stays open.
+within 2 um of a pin (36 tapered segments and 3 minimum-area patches that no
+widening fits, and 3 one-sided patches on segments of 60 nm that stand out of
+the wide metal), so the specification's trunk rule stays open.
 The RTL is frozen at commit `d876bab` with the pin order of
 `flow/pin_order.txt` (integration notes, RTL freeze).
 
@@ -62,7 +63,7 @@ a record in `runs/`; `signoff/pending` lists what is open.
 | Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.659 / 0.452 ns slow, 1.710 / 0.258 typical, 1.202 / 0.193 fast | `make check-clock-latency`, run 19 |
 | SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 19 |
 | Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 19 |
-| Trunk width | 2x minimum above leaves | 0 narrow segments; 42 Metal2 shapes at minimum width within 2 um of a pin (36 pin tapers, 3 patches; 3,561 tapers and 1,598 patches before the trunk stage) (open) | `make check-trunk-width`, run 19 |
+| Trunk width | 2x minimum above leaves | 0 narrow segments; 42 shapes at minimum width within 2 um of a pin (36 tapered segments, 6 patches; 41 on Metal2, 1 on Metal3); before the trunk stage 1 narrow segment, 116 narrow patches and 4,650 pin tapers (open) | `make check-trunk-width`, run 19 |
 | Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 21 sign-off |
 | DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 21 sign-off |
 | Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 21 sign-off |
@@ -100,7 +101,7 @@ on the kit's main and density rules, setup with the fill tied to ground (an
 upper bound of the fill's effect, which the sign-off extraction does not
 see: +0.009 ns, run 21), the SRAM datasheet's enable rule in the bench, a
 clean rebuild of the flow that repeats run 15 exactly (run 16), and CI.
-What is open: the trunk width at 42 pin tapers (`signoff/pending`). The
+What is open: the trunk width at 42 shapes beside the pins (`signoff/pending`). The
 kit's extra DRC rules are not run. Flat timing across a hierarchy does not
 apply, because the block is one flat level.
 
