@@ -196,17 +196,48 @@ trunk: eco
 
 TRUNK_LOGS  = $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk
 TRUNK_WIDEN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/widen_tapers.tcl
+TRUNK_CLEAR_ROUNDS     = 4
+TRUNK_CLEAR_ITERATIONS = 8
+TRUNK_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-# One widening pass. Routing the signal nets that stand beside the tapers
-# that stay was tried once (trunk_reroute.tcl of commit a0da4a4): the
-# detailed router took up every net of the routed database again, with 3,773
-# violations after its first pass, and the run was stopped (run record,
-# trunk widths).
-$(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl flow/widen_tapers.py flow/wire_edit.tcl
+# Two widening passes. The first widens what fits and lists the widenings
+# that would fit once a few signal wires moved (targets). Those signal nets
+# are routed again around the targets in a session of their own, with every
+# other net held as special wiring (flow/trunk_clear.tcl), because on the
+# routed database the detailed router takes up every net (trunk_reroute.tcl
+# of commit a0da4a4, 3,773 violations after its first pass). Where the router
+# leaves markers, the next round also moves the signal nets beside them, or
+# gives up a target whose moved net meets an SRAM, a pin or a fixed net. The
+# second pass lays the new wires into the first pass's database and widens
+# again.
+$(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl flow/widen_tapers.py flow/wire_edit.tcl \
+                              flow/trunk_clear.tcl flow/fastroute.tcl
 	mkdir -p $(TRUNK_RESULTS) $(TRUNK_LOGS)
-	WIDEN_DB_IN=$(ECO_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_1_fill.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen \
+	WIDEN_DB_IN=$(ECO_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_0_widen.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen_first \
+	  WIDEN_DEF_OUT=$(TRUNK_RESULTS)/6_0_widen.def \
 	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen.log; exit 1; }
 	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen.log
+	rm -rf $(TRUNK_RESULTS)/clear
+	round=1; \
+	while true; do \
+	  log=$(TRUNK_LOGS)/6_0_clear_$$round.log; \
+	  previous=$(TRUNK_RESULTS)/clear/round$$((round - 1)); \
+	  CLEAR_LEFS="$(TRUNK_LEFS)" CLEAR_DEF=$(TRUNK_RESULTS)/6_0_widen.def \
+	    CLEAR_TARGETS=$(TRUNK_RESULTS)/widen_first/targets.txt CLEAR_FIXED=$(TRUNK_RESULTS)/widen_first/fixed.txt \
+	    CLEAR_EXTRA=$$previous/extra.txt CLEAR_DROP=$$previous/drop.txt CLEAR_END_ITERATION=$(TRUNK_CLEAR_ITERATIONS) \
+	    CLEAR_WIRES=$(TRUNK_RESULTS)/clear_wires.txt CLEAR_DIR=$(TRUNK_RESULTS)/clear/round$$round FLOW_DIR=$(CURDIR)/flow \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/trunk_clear.tcl > $$log 2>&1 && break; \
+	  grep -h "FLW-0915" $$log || { tail -n 20 $$log; exit 1; }; \
+	  test $$round -lt $(TRUNK_CLEAR_ROUNDS) || { echo "trunk_clear: markers after $$round rounds"; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	grep -h "trunk_clear" $$log
+	WIDEN_DB_IN=$(TRUNK_RESULTS)/6_0_widen.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_1_fill.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen \
+	  WIDEN_SPLICE=$(TRUNK_RESULTS)/clear_wires.txt \
+	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen_second.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen_second.log; exit 1; }
+	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen_second.log
 	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(TRUNK_RESULTS)/1_2_yosys.v

@@ -39,6 +39,55 @@ file mkdir $work
 source [file join [file dirname [info script]] wire_edit.tcl]
 
 # ----------------------------------------------------------------------------
+# Signal wires routed again around the widenings (trunk_clear.tcl)
+# ----------------------------------------------------------------------------
+if {[info exists ::env(WIDEN_SPLICE)] && $::env(WIDEN_SPLICE) ne ""} {
+  set spliced {}
+  set file [open $::env(WIDEN_SPLICE)]
+  while {[gets $file line] >= 0} {
+    switch [lindex $line 0] {
+      via {
+        lassign $line kind name boxes
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+          set via [odb::dbVia_create $block $name]
+          foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbBox_create $via [named_layer $tech $layer] $x0 $y0 $x1 $y1
+          }
+        } elseif {[via_boxes $via] ne $boxes} {
+          utl::error FLW 896 "widen_tapers: via $name differs from the database's"
+        }
+      }
+      net {
+        lassign $line kind name named
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 897 "widen_tapers: no net $name to splice"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        encode_wire [odb::dbWire_create $net] [wire_from_names $block $named]
+        lappend spliced $name
+      }
+      default {
+        utl::error FLW 898 "widen_tapers: cannot parse '[string range $line 0 80]' in $::env(WIDEN_SPLICE)"
+      }
+    }
+  }
+  close $file
+  set antenna_nets 0
+  foreach name $spliced {
+    incr antenna_nets [check_antennas -net $name]
+  }
+  utl::info FLW 899 "widen_tapers: [llength $spliced] signal nets spliced, $antenna_nets of them with antenna violations"
+  if {$antenna_nets > 0} {
+    utl::error FLW 900 "widen_tapers: spliced nets break the antenna rules"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Tapered segments of the trunk nets
 # ----------------------------------------------------------------------------
 set trunk {}
@@ -246,7 +295,7 @@ foreach inst [$block getInsts] {
     foreach geometry [$iterm getGeometries] {
       lassign $geometry layer rect
       if {$layer ne "NULL" && [dict exists $layers_used [$layer getName]]} {
-        puts $shapes "[$layer getName] $name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+        puts $shapes "[$layer getName] $name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] pin"
       }
     }
   }
@@ -275,19 +324,34 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
       if {$layer ne "NULL" && [dict exists $layers_used [$layer getName]]} {
-        puts $shapes "[$layer getName] [[$bterm getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        puts $shapes "[$layer getName] [[$bterm getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin"
       }
     }
   }
 }
 close $shapes
 
+# Nets that may not be routed again: supplies, non-default rules, trunks
+set fixed [open $work/fixed.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+    puts $fixed [$net getName]
+  }
+}
+foreach net $trunk {
+  puts $fixed [$net getName]
+}
+close $fixed
+
 # ----------------------------------------------------------------------------
 # Decisions and edits
 # ----------------------------------------------------------------------------
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+# The pass that lays in the moved wires is the last: it seeks no targets
+set targets [expr {[info exists ::env(WIDEN_SPLICE)] && $::env(WIDEN_SPLICE) ne "" ? "-" : "$work/targets.txt"}]
 if {[catch {exec $python [file join [file dirname [info script]] widen_tapers.py] \
-              $work/candidates.txt $work/shapes.txt $work/decisions.txt $work/blockers.txt \
+              $work/candidates.txt $work/shapes.txt $work/fixed.txt $work/decisions.txt \
+              $work/blockers.txt $targets \
               >@ stdout 2>@ stderr} message]} {
   utl::error FLW 874 "widen_tapers: widen_tapers.py failed: $message"
 }
@@ -299,13 +363,14 @@ foreach line [split [read $file] \n] {
     continue
   }
   # Net names hold backslashes: split the line, don't read it as a list
-  lassign [split $line " "] net index position choice rect
+  lassign [split $line " "] net index position choice
   dict lappend decisions $net [list $index $position $choice [lrange [split $line " "] 4 end]]
 }
 close $file
 
-set tally [dict create centred 0 plus 0 minus 0 kept 0]
-set patch_tally [dict create centred 0 plus 0 minus 0 kept 0]
+set tally [dict create inside 0 centred 0 plus 0 minus 0 cut 0 kept 0]
+set cut_points 0
+set patch_tally [dict create inside 0 centred 0 plus 0 minus 0 kept 0]
 foreach net_name [dict keys $decisions] {
   set net    [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -314,49 +379,65 @@ foreach net_name [dict keys $decisions] {
   set ndr    [$net getNonDefaultRule]
   lassign [dict get $decoded $net_name] paths layers
   set changed 0
-  # Patches first: each keeps its place in its path, while a one-sided
-  # widening inserts a patch
-  set ordered [concat [lsearch -all -inline -not -index 1 [dict get $decisions $net_name] -] \
-                      [lsearch -all -inline -index 1 [dict get $decisions $net_name] -]]
+  # Patches first, from the end of each path, since a patch's bridges and a
+  # one-sided widening insert patches
+  set patch_decisions [lsort -integer -decreasing -index 1 \
+    [lsearch -all -inline -not -index 1 [dict get $decisions $net_name] -]]
+  set ordered [concat $patch_decisions [lsearch -all -inline -index 1 [dict get $decisions $net_name] -]]
   foreach decision $ordered {
-    lassign $decision index position choice rect
+    lassign $decision index position choice rects
     set path  [lindex $paths $index]
     lassign $path start rule body
     if {$position ne "-"} {
-      # A patch: the new deltas replace the old
+      # A patch: the new deltas replace the old, its bridges follow it
       dict incr patch_tally $choice
-      if {$choice eq "kept"} {
+      if {$choice in {kept inside}} {
         continue
       }
-      lset body $position [list rect {*}$rect]
+      set items {}
+      foreach {dx0 dy0 dx1 dy1} $rects {
+        lappend items [list rect $dx0 $dy0 $dx1 $dy1]
+      }
+      set body [lreplace $body $position $position {*}$items]
       lset path 2 $body
       lset paths $index $path
       set changed 1
       continue
     }
     dict incr tally $choice
-    if {$choice eq "kept"} {
+    if {$choice in {kept inside}} {
       continue
     }
     set layer [lindex $layers $index]
     set half  [expr {[$layer getWidth] / 2}]
     set wide  [[$ndr getLayerRule $layer] getWidth]
-    if {$choice eq "centred"} {
+
+    # The segment's points up to its via
+    set points {}
+    set last_item -1
+    set item_position -1
+    foreach item $body {
+      incr item_position
+      if {[lindex $item 0] in {pt px}} {
+        lappend points [list [lindex $item 2] [lindex $item 3] [expr {[lindex $item 0] eq "px" ? [lindex $item 4] : $half}]]
+        set last_item $item_position
+      } elseif {[lindex $item 0] in {via tvia}} {
+        break
+      }
+    }
+    set items {}
+    if {$choice eq "cut"} {
+      # A new point splits the segment: the patch widens the part before it
+      lassign [lindex $points end] x1 y1
+      lassign $rects dx dy
+      set rects [lrange $rects 2 end]
+      set body [linsert $body $last_item [list pt cut[incr cut_points] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]]
+      incr last_item
+    } elseif {$choice eq "centred"} {
       set path [widen_path_centred $path $layer $ndr]
+      lassign $path start rule body
     } else {
       # One straight segment: a patch beside it, relative to its last point
-      set points {}
-      set last_item -1
-      set item_position -1
-      foreach item $body {
-        incr item_position
-        if {[lindex $item 0] in {pt px}} {
-          lappend points [list [lindex $item 2] [lindex $item 3] [expr {[lindex $item 0] eq "px" ? [lindex $item 4] : $half}]]
-          set last_item $item_position
-        } elseif {[lindex $item 0] in {via tvia}} {
-          break
-        }
-      }
       lassign [lindex $points 0] x0 y0 e0
       lassign [lindex $points end] x1 y1 e1
       set grow [expr {$wide - 2 * $half}]
@@ -371,10 +452,16 @@ foreach net_name [dict keys $decisions] {
         set patch [expr {$choice eq "plus" ? [list $low $half $high [expr {$half + $grow}]] \
                                             : [list $low [expr {-$half - $grow}] $high [expr {-$half}]]}]
       }
-      # After the segment's last point
-      set body [linsert $body [expr {$last_item + 1}] [list rect {*}$patch]]
-      lset path 2 $body
+      lappend items [list rect {*}$patch]
     }
+    # Bridges and blocks, relative to the same point
+    foreach {dx0 dy0 dx1 dy1} $rects {
+      lappend items [list rect $dx0 $dy0 $dx1 $dy1]
+    }
+    if {[llength $items] > 0} {
+      set body [linsert $body [expr {$last_item + 1}] {*}$items]
+    }
+    lset path 2 $body
     lset paths $index $path
     set changed 1
   }
@@ -382,9 +469,12 @@ foreach net_name [dict keys $decisions] {
     encode_wire [$net getWire] $paths
   }
 }
-utl::info FLW 875 [format "widen_tapers: paths %d centred, %d one-sided, %d kept; patches %d centred, %d one-sided, %d kept" \
-  [dict get $tally centred] [expr {[dict get $tally plus] + [dict get $tally minus]}] [dict get $tally kept] \
-  [dict get $patch_tally centred] [expr {[dict get $patch_tally plus] + [dict get $patch_tally minus]}] \
-  [dict get $patch_tally kept]]
+utl::info FLW 875 [format "widen_tapers: paths %d inside wide metal, %d centred, %d one-sided, %d cut short, %d kept; patches %d inside wide metal, %d centred, %d one-sided, %d kept" \
+  [dict get $tally inside] [dict get $tally centred] [expr {[dict get $tally plus] + [dict get $tally minus]}] \
+  [dict get $tally cut] [dict get $tally kept] [dict get $patch_tally inside] [dict get $patch_tally centred] \
+  [expr {[dict get $patch_tally plus] + [dict get $patch_tally minus]}] [dict get $patch_tally kept]]
 
 write_db $::env(WIDEN_DB_OUT)
+if {[info exists ::env(WIDEN_DEF_OUT)] && $::env(WIDEN_DEF_OUT) ne ""} {
+  write_def $::env(WIDEN_DEF_OUT)
+}

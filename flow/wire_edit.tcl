@@ -168,3 +168,102 @@ proc wire_patches {wire} {
   }
   return $patches
 }
+
+# ----------------------------------------------------------------------------
+# Wires by name
+# ----------------------------------------------------------------------------
+# A decoded wire with its layers, vias, pins and ports named, so that it can
+# be written to a file and laid into another database of the same design.
+# Non-default rules are not carried.
+proc wire_to_names {paths} {
+  set named {}
+  foreach path $paths {
+    lassign $path start rule body
+    if {$rule ne "NULL"} {
+      utl::error FLW 890 "wire_to_names: a path has a non-default rule"
+    }
+    switch [lindex $start 0] {
+      P       { lset start 1 [[lindex $start 1] getName] }
+      S - V   { lset start 2 [[lindex $start 2] getName] }
+    }
+    set new_body {}
+    foreach item $body {
+      switch [lindex $item 0] {
+        via - tvia { lset item 2 [[lindex $item 2] getName] }
+        iterm {
+          set iterm [lindex $item 1]
+          set item [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        bterm { set item [list bterm [[lindex $item 1] getName]] }
+      }
+      lappend new_body $item
+    }
+    lappend named [list $start NULL $new_body]
+  }
+  return $named
+}
+
+proc wire_from_names {block named} {
+  set tech  [$block getTech]
+  set paths {}
+  foreach path $named {
+    lassign $path start rule body
+    switch [lindex $start 0] {
+      P       { lset start 1 [named_layer $tech [lindex $start 1]] }
+      S - V   { lset start 2 [named_layer $tech [lindex $start 2]] }
+    }
+    set new_body {}
+    foreach item $body {
+      switch [lindex $item 0] {
+        via {
+          set via [$block findVia [lindex $item 2]]
+          if {$via eq "NULL"} {
+            utl::error FLW 891 "wire_from_names: no via [lindex $item 2]"
+          }
+          lset item 2 $via
+        }
+        tvia {
+          set via [$tech findVia [lindex $item 2]]
+          if {$via eq "NULL"} {
+            utl::error FLW 892 "wire_from_names: no technology via [lindex $item 2]"
+          }
+          lset item 2 $via
+        }
+        iterm {
+          set inst [$block findInst [lindex $item 1]]
+          if {$inst eq "NULL" || [$inst findITerm [lindex $item 2]] eq "NULL"} {
+            utl::error FLW 893 "wire_from_names: no pin [lindex $item 1]/[lindex $item 2]"
+          }
+          set item [list iterm [$inst findITerm [lindex $item 2]]]
+        }
+        bterm {
+          set bterm [$block findBTerm [lindex $item 1]]
+          if {$bterm eq "NULL"} {
+            utl::error FLW 894 "wire_from_names: no port [lindex $item 1]"
+          }
+          set item [list bterm $bterm]
+        }
+      }
+      lappend new_body $item
+    }
+    lappend paths [list $start NULL $new_body]
+  }
+  return $paths
+}
+
+proc named_layer {tech name} {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 895 "wire_from_names: no layer $name"
+  }
+  return $layer
+}
+
+# A block via's metal and cuts, {layer x0 y0 x1 y1} each
+proc via_boxes {via} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
