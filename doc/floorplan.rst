@@ -611,3 +611,70 @@ the fill costs at most 0.033 ns of setup at slow and setup with fill is met
 by this bound. The bound rests on the flow's extraction rules, which model
 the grounded fill as any other grounded metal; no tool here extracts
 floating fill.
+
+12. Clock trunks at the pins
+============================
+
+The clock tree's nets above the leaf drivers carry the rule
+``clock_double_width`` (0.40 um on Metal2 to Metal5, twice the minimum). The
+detailed router narrows such a wire to the minimum width within a few tracks
+of every instance pin that it reaches (a pin taper), and adds minimum-width
+patches beside via pads for the minimum area. This OpenROAD has no switch
+that stops the taper. The trunk stage (``make trunk``, variant ``trunk``)
+widens both on the final repair round's database as a metal-only change, and
+the flow's final report then extracts and streams the GDS again.
+
+Each tapered segment and each narrow patch gets the first choice below that
+keeps the kit's Metal(n) rules for space and notch (Mn.b, 0.21 um), space to
+a wide line over a parallel run of more than 1 um (Mn.e, 0.24 um) and width
+(Mn.a). ``flow/widen_tapers.py`` checks each choice with KLayout's library on
+every shape within 2 um, the widenings already made, SRAM pin and
+obstruction shapes and port shapes included. A choice must also leave every
+minimum-width patch it adds inside the net's metal that is twice the minimum
+wide, as the trunk width check wants.
+
+.. table:: Widening choices, in the order tried
+
+   ============ ==============================================================
+   Choice       Metal
+   ============ ==============================================================
+   inside       the shape already lies in wide metal of its net and stays
+   centred      the segment takes the rule's width about its centre line; its
+                end extensions stay as they were; a patch grows to 0.40 um
+                about its centre
+   one-sided    a minimum-width patch beside the segment, on the side that is
+                free, makes the metal 0.40 um wide; a patch grows from one
+                long edge
+   bridged      either of the above, with metal of the net that closes a
+                notch under 0.21 um to the net's own wiring
+   block        the centred widening and its bridges filled to one rectangle
+                at least 0.40 um both ways
+   cut short    a new point splits a straight segment; a 0.40 um patch covers
+                it from the far end to that point, as far as it can reach, and
+                the part at the pin keeps its taper
+   kept         nothing fits: the taper stays
+   ============ ==============================================================
+
+The stage runs in two passes with a routing step between them
+(``flow/trunk_clear.tcl``). The first pass also lists each widening that
+would fit if the signal wires beside it were taken away (a target, in
+``trunk/widen_first/targets.txt``), with those nets. On the routed database
+the detailed router takes up every net again, not only the few that were
+unrouted (run record, trunk widths), so the routing step works on the first
+pass's DEF in a session of its own. Every other net becomes special wiring,
+which the routers keep and route around, the targets are added to their
+trunk nets, and only the listed nets are routed again. Where the router
+leaves a marker, the next round also moves the signal net beside the moved
+one, or gives up the target when the moved net meets an SRAM, a pin, a
+supply or a trunk net, or breaks an antenna ratio; the stage allows four
+rounds. The second pass lays the new wires into the first pass's database by
+name, checks their antenna ratios again and widens once more. Only there is
+a segment cut short, because a cut leaves a taper that a moved wire might
+have spared.
+
+The project's trunk width check (``make check-trunk-width``,
+``flow/checks/trunk_width.tcl`` and ``trunk_width.py``) reads each path
+segment of a trunk net at its path's width across its direction, and each
+patch at its smaller side. A shape narrower than twice the minimum passes
+only where it lies inside the part of the net's merged metal that is at
+least that wide (the kit deck's way of finding wide metal).

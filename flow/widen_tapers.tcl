@@ -6,24 +6,26 @@
 # within a few tracks of each instance pin that it reaches (a pin taper), and
 # this OpenROAD has no switch to stop it. The specification wants every clock
 # net above the leaf drivers routed at twice minimum width or more. This
-# metal-only ECO widens each tapered wire segment of those nets on the routed
-# database, where the kit's spacing rules allow it:
+# metal-only ECO widens each tapered wire segment and each narrow patch of
+# those nets on the routed database, where the kit's spacing rules allow it.
+# The segment takes the net's non-default rule (centred), or a patch of
+# minimum width on its free side makes the metal twice minimum width
+# (one-sided), with bridges or a block of the net's metal where the widening
+# would leave a notch to its own wiring, or the segment is cut short at an
+# SRAM pin. widen_tapers.py makes the choice against the kit's Metal(n)
+# rules on the shapes around each widening (floorplan and power grid
+# description, section 12).
 #
-#   - centred: the segment takes the net's non-default rule (0.40 um on
-#     Metal2 to Metal5); its end extensions stay as they were;
-#   - one-sided: where a centred widening would break a spacing rule, a
-#     patch of minimum width on the free side of the segment (a RECT of the
-#     net's wire) makes the metal twice minimum width.
-#
-# The choice is made by widen_tapers.py, which checks each widening against
-# the kit's Metal(n) rules for space and notch (Mn.b), space to wide lines
-# (Mn.e) and width (Mn.a) on the shapes around it. A segment that no choice
-# can widen keeps its taper and is listed; the trunk width check then fails
-# on it.
+# The stage runs this twice. The first pass lists the widenings that would
+# fit once a few signal wires moved (targets.txt, for trunk_clear.tcl); the
+# second lays those nets' new wires in (WIDEN_SPLICE) and widens again. A
+# segment that no choice can widen keeps its taper and is listed; the trunk
+# width check then fails on it.
 #
 # Environment: WIDEN_DB_IN and WIDEN_DB_OUT (databases), WIDEN_DIR (work
-# folder for the shape dump, the decisions and the report), FLOW_HOME and
-# PDK_ROOT (Liberty for the clock network walk).
+# folder for the shape dump, the decisions and the report), WIDEN_DEF_OUT
+# (a DEF of the result, if set), WIDEN_SPLICE (wires to lay in, if set),
+# FLOW_HOME and PDK_ROOT (Liberty for the clock network walk).
 
 source [file join [file dirname [info script]] clock_network.tcl]
 

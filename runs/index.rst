@@ -19,7 +19,7 @@ The DRC count is the router's; the first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
 11). ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/stch.toml --record``), not by hand; the committed
-file is that of run 21's whole run.
+file is that of run 22's whole run.
 
 .. table:: Runs
 
@@ -47,4 +47,5 @@ file is that of run 21's whole run.
    19 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    20 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        M5Fil.h 3  30,523 1,036,628
    21 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
+   22 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

@@ -9,11 +9,11 @@ stch,core_area_um2,6.02121e+06
 stch,die_area_um2,6.13536e+06
 stch,excepted_endpoints,19240
 stch,exceptions,17
-stch,hold_slack_ns,0.057937
+stch,hold_slack_ns,0.057926
 stch,max_delays_ns,98.3167
 stch,period_ns,8.3167
-stch,power_mw,310.338
-stch,setup_slack_ns,0.042367
+stch,power_mw,310.336
+stch,setup_slack_ns,0.042369
 stch,synth_cells,33015
 stch,timed_endpoints,60544
-stch,wire_length_um,5.35263e+06
+stch,wire_length_um,5.35258e+06

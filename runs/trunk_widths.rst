@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ====================================================
-Run 19: clock trunk widths at the pins
+Runs 19 to 22: clock trunk widths at the pins
 ====================================================
 
 1. Run
@@ -57,9 +57,11 @@ Metal2, 54 on Metal3, 5 on Metal4).
    narrow patches (1,598)                1,572   23          3
    ===================================== ======= =========== ======
 
-Of the 36 tapers kept, 30 have only signal wires within 0.24 um of their
-centred widening on both sides, 4 an SRAM's pins or obstructions, and 2 a
-clock leaf net or the ground grid (``trunk/widen/blockers.txt``).
+Of the 36 tapers kept, 22 have only signal wires within 0.24 um of their
+centred widening, 4 an SRAM's pins or obstructions, 2 a clock leaf net or
+the ground grid besides signal wires, and 8 no other net at all
+(``trunk/widen/blockers.txt``; an earlier version of this record counted
+those 8 with the 22).
 
 The check then gives 0 narrow shapes and 42 pin tapers, the longest
 3.56 um (``make check-trunk-width``, run 19): the 36 tapered segments kept
@@ -186,11 +188,136 @@ Run 21 is the hand-off; ``runs/signoff.csv`` is its record. Against run
 at the pins. The project's checks read only the database and netlist, which
 are run 19's, and were not run again.
 
-6. Open
+6. Run 22: signal wires moved for the tapers
+============================================
+
+Run 22 is run 15's database through the trunk stage of commit ``0fee356``
+(floorplan and power grid description, section 12), then the fill, the
+views, the sign-off command whole with ``--record`` and the project's
+checks, in a clone that read run 15's repair rounds. The stage now widens in
+two passes with a routing step between them. It took 25 minutes on 4
+threads: 2 minutes for the first pass, 15 for four routing rounds, 1 for the
+second pass and 7 for the final report and GDS.
+
+Run 19's kept tapers fell into three groups. Most had signal wires close
+by. Eight had no other net within 0.24 um; on those examined, the widening
+left a notch under 0.21 um to the net's own wiring. And three of
+the one-sided patches stood on segments 60 nm long, where the check's
+0.40 um square cannot fit. The first pass now closes a notch to the net's own metal with a
+bridge, or fills the widening and its bridges to one block at least 0.40 um
+both ways, and no longer takes a one-sided patch that the check would count.
+It then lists, for each taper still kept, the widening that fits once the
+plain signal wires beside it are taken away.
+
+.. table:: First pass on run 15's database (``trunk/widen_first``)
+
+   ====================== ======= ======== ========= ========= ==== =====
+   Item                   Inside  Centred  One-sided Cut short Kept Of which
+                                                                    targets
+   ====================== ======= ======== ========= ========= ==== =====
+   tapered paths (3,561)  25      3,229    297       2         8    8
+   narrow patches (1,598) 459     1,115    21        0         3    3
+   ====================== ======= ======== ========= ========= ==== =====
+
+Thirty of the widenings needed a bridge or a block. The 11 targets named
+17 signal nets. The routing step held the other 49,578 nets as 844,216
+special shapes and routed those 17 with the detailed router stopped after 8
+iterations:
+
+.. table:: Routing rounds (``trunk/clear``)
+
+   ===== ===== ================================== ==============================
+   Round Nets  Left                               Next round
+   ===== ===== ================================== ==============================
+   1     17    9 markers                          6 more nets, 1 target dropped
+   2     20    2 markers                          2 more nets, 1 target dropped
+   3     22    0 markers, 1 net over the antenna  1 more target dropped
+                ratio
+   4     18    clean                              -
+   ===== ===== ================================== ==============================
+
+The dropped targets are ``clock_pad_u_control_u_core_control_u_apply_gate_u_cell_212771``
+(its moved net ``_15654_`` cannot reach its pin beside the widened trunk;
+dropped in rounds 1 and 2) and ``clknet_3_0_0_clock_tap_h23_1_out`` (its
+moved net broke the antenna ratio). The second pass laid the 18 new wires in
+by name (0 antenna violations on them) and widened 3 paths and 3 patches
+centred, 1 path one-sided, and cut 2 paths short. The other 323 tapered
+paths and 790 patches that it read already lay in wide metal, most of them
+beside a one-sided patch of the first pass.
+
+The trunk width check then gives 0 narrow shapes and 5 pin tapers, the
+longest 2.72 um, all on Metal2 (``make check-trunk-width``, run 22):
+
+.. table:: Tapers left after run 22
+
+   ============================================== =========================================
+   Trunk net                                      Taper
+   ============================================== =========================================
+   ``clknet_0_clock_tap_h4_1_out``,               cut short; the last 0.54 um of wire into
+   ``clknet_0_clock_tap_h4_3_out``,               an SRAM clock pin
+   ``clock_tap_h4_0_out``
+   ``clknet_3_0_0_clock_tap_h23_1_out``           cut short; the last 0.56 um of wire into
+                                                  an SRAM clock pin
+   ``clock_pad_u_control_u_core_control_u_apply`` kept; 2.52 um segment between two signal
+   ``_gate_u_cell_212771``                        wires, one of which cannot be moved
+   ============================================== =========================================
+
+These four trunk nets drive an SRAM's clock pin directly, as the tree's
+SRAM clock taps do. The pin is a Metal2 square of 0.26 um at the macro's
+edge, its neighbours stand 0.51 um away with obstructions between them, and
+the wire into it is vertical Metal2. A widening keeps 0.21 um (Mn.b) from
+the pin's own edge and from those neighbours, so it ends short of the pin,
+and no wire twice minimum width reaches it.
+
+The kit's Metal(n), Metal1, via and off-grid rules, run alone on the GDS
+before fill, found no marker (18 minutes). The fill, the views, the whole
+sign-off run and the project's checks then ran as for run 19, with the fill
+of run 21.
+
+.. table:: Sign-off of run 22 (whole run, ``--record``, 6 threads)
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   verdict                       SIGNOFF PASS, 28 checks passed
+   routing                       6 of 6 (529 s)
+   antenna                       1 of 1
+   DRC, main and density rules   3 of 3 (1,501 s); densities as run 21 to the
+                                 hundredth of a point
+   LVS                           10 of 10 (1,163 s)
+   setup, slow                   +0.042 ns (0.042369)
+   hold, fast                    +0.058 ns (0.057926)
+   power, workload               310.34 mW (310.336)
+   IR drop                       0.66%
+   ============================= =============================================
+
+.. table:: Project checks of run 22
+
+   ============================= =============================================
+   Check                         Result
+   ============================= =============================================
+   clock latency, core_clk       2.659 / 0.452 ns slow, 1.710 / 0.258 typical;
+                                 SRAM advance 0.281 ns slow, as run 19
+   trunk width                   0 narrow, 5 pin tapers (longest 2.72 um): fail
+   trunk and latency cases       each fails as expected
+   final layout                  pass, 57.2% utilization, closest wide
+                                 TopMetal2 pair 7.00 um
+   scan shift and its case       16 chains, 0 wrong bits; case fails
+   four-state, final netlist     pass
+   supply electromigration       44.2% worst (Metal1), pass
+   fill timing (grounded bound)  +0.042 ns without fill, +0.009 ns with it
+   ============================= =============================================
+
+The 18 moved nets changed setup by 2 fs, hold by 11 fs and the workload
+power by 2 uW against run 21. Run 22 is the hand-off; ``runs/signoff.csv``
+is its record.
+
+7. Open
 =======
 
-The trunk rule is still not met at 42 shapes (``signoff/pending``). Each
-sits beside signal wires, an SRAM's shapes, a clock leaf net or the ground
-grid within the kit's spacing on both sides. Closing it needs those wires to
-move, which the detailed router here does only by taking up every net, or a
-router that keeps the trunk rule up to the pin.
+The trunk rule is still not met at 5 shapes (``signoff/pending``). Four are
+the last 0.54 to 0.56 um of wire into SRAM clock pins, where the macro's pin pitch
+leaves no room for a wire twice minimum width; one is a 2.52 um segment
+whose neighbour cannot be moved. Closing the first kind needs a leaf driver
+between each SRAM clock tap and its SRAM, which changes the SRAM clock
+advance; the second needs that neighbour's pin reached from elsewhere.

@@ -11,19 +11,20 @@ two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
 ![Routed block](doc/stch_routed.png)
 
-The picture is the routed GDS of run 19 (the trunk stage) before fill, with
-the TopMetal supply grid hidden (`make layout-image-final`); at this scale
-it is the same image, to the byte, as run 15's.
+The picture is the routed GDS of run 22 (the trunk stage) before fill, with
+the TopMetal supply grid hidden (`make layout-image-final`).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on run 21, the hand-off: run
-15's layout with the clock trunks widened at the pins (the trunk stage) and
-with metal and Activ fill, judged with the kit's density rules as well (28
-checks passed). The project's trunk width check still fails, at 42 shapes
-within 2 um of a pin (36 tapered segments and 3 minimum-area patches that no
-widening fits, and 3 one-sided patches on segments of 60 nm that stand out of
-the wide metal), so the specification's trunk rule stays open.
+The sign-off command gives **SIGNOFF PASS** on run 22, the hand-off: run
+15's layout with the clock trunks widened at the pins (the trunk stage, which
+also routes 18 signal nets again to make room) and with metal and Activ fill,
+judged with the kit's density rules as well (28 checks passed). The
+project's trunk width check still fails, at 5 shapes within 2 um of a pin,
+so the specification's trunk rule stays open. Four are the last 0.54 to
+0.56 um of wire into an SRAM clock pin, whose neighbouring pins leave no
+room for a wire twice minimum width, and one is a 2.52 um segment beside a
+signal wire that cannot be moved.
 The RTL is frozen at commit `d876bab` with the pin order of
 `flow/pin_order.txt` (integration notes, RTL freeze).
 
@@ -40,40 +41,44 @@ whole and the project's checks; the stage gave the same result on run 16's
 database. Run 21 (commit `e18346e`) is run 19's database with the fill kept
 3.0 um (same layer) and 2.0 um (two layers either side) from critical wires
 on Metal1 to Metal4; run 20, with those clearances on Metal5 too, failed the
-kit's Metal5 window density over the SRAMs. `runs/signoff.csv` is from run
-21's whole sign-off run with `--record`. Figures that the fill cannot change
-(the project's checks) are run 19's. Commits after `e18346e` change only
-run records, documents, `signoff/pending`, `runs/signoff.csv` and this
-README. Each run has
-a record in `runs/`; `signoff/pending` lists what is open.
+kit's Metal5 window density over the SRAMs. Run 22 (commit `0fee356`) put
+run 15's database through the trunk stage in two widening passes, with the
+signal nets beside the remaining tapers routed again in a session of their
+own, then through run 21's fill, the views, the sign-off command whole and
+the project's checks. `runs/signoff.csv` is from run 22's whole sign-off run
+with `--record`, and every figure below is run 22's unless the row names
+another run. Commits after `0fee356` change only comments in
+`flow/widen_tapers.tcl`, run records, documents, `signoff/pending`,
+`runs/signoff.csv`, the picture and this README. Each run has a record in
+`runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 21 whole sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 22 whole sign-off |
 | Throughput | 100% | 100.00% | sign-off bench, `test=workload` |
-| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 21 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 21 sign-off |
-| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 21 sign-off |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 BIST_EN changes | run 22 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification document) | run 22 sign-off |
+| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 22 sign-off |
 | Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
-| Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 19 |
-| Setup, slow corner | 0 | +0.042 ns | run 21 sign-off |
-| Hold, recovery, all corners and modes | 0 | met; hold +0.058 ns, recovery +1.312 ns | run 21 sign-off |
-| Slew and capacitance | Liberty limits | met at every corner and mode | run 21 sign-off |
-| Port buffers | every port | pass | run 21 sign-off |
-| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.659 / 0.452 ns slow, 1.710 / 0.258 typical, 1.202 / 0.193 fast | `make check-clock-latency`, run 19 |
-| SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 19 |
-| Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 19 |
-| Trunk width | 2x minimum above leaves | 0 narrow segments; 42 shapes at minimum width within 2 um of a pin (36 tapered segments, 6 patches; 41 on Metal2, 1 on Metal3); before the trunk stage 1 narrow segment, 116 narrow patches and 4,650 pin tapers (open) | `make check-trunk-width`, run 19 |
-| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 21 sign-off |
-| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 21 sign-off |
-| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 21 sign-off |
-| Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.042 ns without fill | `make fill-timing`, run 21 |
-| Power at the full-occupancy workload | | 310.34 mW at typical | run 21 sign-off |
-| Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 21 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.7%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 19 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 19 |
-| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 19 |
-| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 19 |
+| Utilization | 53% at start, 63% at most at the end | 57.2% at the final layout | `make check-final-layout`, run 22 |
+| Setup, slow corner | 0 | +0.042 ns | run 22 sign-off |
+| Hold, recovery, all corners and modes | 0 | met; hold +0.058 ns, recovery +1.312 ns | run 22 sign-off |
+| Slew and capacitance | Liberty limits | met at every corner and mode | run 22 sign-off |
+| Port buffers | every port | pass | run 22 sign-off |
+| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.659 / 0.452 ns slow, 1.710 / 0.258 typical, 1.202 / 0.193 fast | `make check-clock-latency`, run 22 |
+| SRAM clock advance | 0.3 ns | 0.281 ns slow, 0.192 typical, 0.139 fast | `make check-clock-latency`, run 22 |
+| Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 22 |
+| Trunk width | 2x minimum above leaves | 0 narrow segments; 5 shapes at minimum width within 2 um of a pin, all on Metal2 (4 into SRAM clock pins, 1 segment of 2.52 um); run 19, before signal nets were moved: 42; before the trunk stage: 1 narrow segment, 116 narrow patches and 4,650 pin tapers (open) | `make check-trunk-width`, run 22 |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 22 sign-off |
+| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 22 sign-off |
+| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 22 sign-off |
+| Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.042 ns without fill | `make fill-timing`, run 22 |
+| Power at the full-occupancy workload | | 310.34 mW at typical | run 22 sign-off |
+| Static IR drop, five taps a rail | 1.6% at workload power | 0.66% | run 22 sign-off |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.7%, at 387.9 mW from a 310.3 mW workload peak | `make check-supply-em`, run 22 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 22 |
+| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 22 |
+| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 22 |
 
 DRC: the sign-off command runs the kit's main rules (back end, front end,
 wells), its density rules where configured, and, unless told otherwise, its
@@ -85,7 +90,7 @@ layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
 of a block over 10,000 cells does; **the kit's extra rules are not run on
 this block**. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
-all), and on runs 12 to 19 and 21; run 20 failed the Metal5 window density. The density rules (`[decks] density`) run on
+all), and on runs 12 to 19, 21 and 22; run 20 failed the Metal5 window density. The density rules (`[decks] density`) run on
 the GDS with the project's metal and Activ fill (`make fill`), which is
 added to the GDS alone, so the extraction that sign-off times does not see
 it. Activ meets its global minimum of 35% by 0.04 points.
@@ -99,9 +104,9 @@ cases, a whole sign-off run and its record, setup, hold and the electrical
 limits at every corner, the SRAM clock advance, metal and Activ fill with DRC
 on the kit's main and density rules, setup with the fill tied to ground (an
 upper bound of the fill's effect, which the sign-off extraction does not
-see: +0.009 ns, run 21), the SRAM datasheet's enable rule in the bench, a
+see: +0.009 ns, run 22), the SRAM datasheet's enable rule in the bench, a
 clean rebuild of the flow that repeats run 15 exactly (run 16), and CI.
-What is open: the trunk width at 42 shapes beside the pins (`signoff/pending`). The
+What is open: the trunk width at 5 shapes beside the pins (`signoff/pending`). The
 kit's extra DRC rules are not run. Flat timing across a hierarchy does not
 apply, because the block is one flat level.
 
@@ -122,7 +127,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
 | `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco) |
-| `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the final round's database, with its final report and GDS (variant trunk, the hand-off) |
+| `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the final round's database in two passes, with the signal nets in the way routed again between them, then its final report and GDS (variant trunk, the hand-off) |
 | `make fill` | metal and Activ fill added to the hand-off GDS (`trunk/6_final_fill.gds`), which sign-off reads |
 | `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
 | `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
