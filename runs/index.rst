@@ -48,4 +48,5 @@ file is that of run 22's whole run.
    20 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        M5Fil.h 3  30,523 1,036,628
    21 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    22 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
+   23 trunk_widths   trunk         -            -           -             0        -          30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

@@ -312,7 +312,19 @@ The 18 moved nets changed setup by 2 fs, hold by 11 fs and the workload
 power by 2 uW against run 21. Run 22 is the hand-off; ``runs/signoff.csv``
 is its record.
 
-7. Open
+7. Run 23: the stage again on the clean rebuild
+===============================================
+
+Run 23 ran the trunk stage of commit ``0fee356`` alone (4 threads, the same
+command) on the final repair round of run 16, the clean rebuild, whose
+database is identical to run 15's. Every file of the stage came out the same
+as run 22's: the first pass's decisions and targets, the four routing
+rounds and their new wires, the second pass's decisions, the DEF and the
+netlist byte for byte, the SPEF but for its date line, and the GDS with
+identical geometry (KLayout's layout comparison; the record dates differ).
+Nothing after the stage was run on it.
+
+8. Open
 =======
 
 The trunk rule is still not met at 5 shapes (``signoff/pending``). Four are

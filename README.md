@@ -45,7 +45,8 @@ kit's Metal5 window density over the SRAMs. Run 22 (commit `0fee356`) put
 run 15's database through the trunk stage in two widening passes, with the
 signal nets beside the remaining tapers routed again in a session of their
 own, then through run 21's fill, the views, the sign-off command whole and
-the project's checks. `runs/signoff.csv` is from run 22's whole sign-off run
+the project's checks; run 23 repeated the stage on run 16's database and
+gave the same files. `runs/signoff.csv` is from run 22's whole sign-off run
 with `--record`, and every figure below is run 22's unless the row names
 another run. Commits after `0fee356` change only comments in
 `flow/widen_tapers.tcl`, run records, documents, `signoff/pending`,
@@ -122,7 +123,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule case; 992 s in a clean clone at commit `3da8eea` with a bare environment (PATH and PDK_ROOT only), beside other runs |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule case; 725 s in a clean clone at commit `0dd7754` with a bare environment (PATH and PDK_ROOT only), beside other runs |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
