@@ -331,5 +331,10 @@ The trunk rule is still not met at 5 shapes (``signoff/pending``). Four are
 the last 0.54 to 0.56 um of wire into SRAM clock pins, where the macro's pin pitch
 leaves no room for a wire twice minimum width; one is a 2.52 um segment
 whose neighbour cannot be moved. Closing the first kind needs a leaf driver
-between each SRAM clock tap and its SRAM, which changes the SRAM clock
-advance; the second needs that neighbour's pin reached from elsewhere.
+between each SRAM clock tap and its SRAM, which delays those SRAMs' clocks
+by one buffer. Their read paths are the tightest there: a one-off OpenSTA
+report of run 22's database at slow, with the flow's extraction (without
+sign-off's 12% capacitance scaling) and the functional constraints, gave
+0.16 to 0.20 ns of setup slack from the four SRAMs to their read registers,
+so the tree's SRAM taps would have to move earlier with it. The second kind
+needs that neighbour's pin reached from elsewhere.
