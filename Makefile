@@ -283,6 +283,26 @@ fill-timing: fill
 	  flow/fill/fill_timing.tcl > $(FILL_TIMING)/fill.log 2>&1
 	@grep -h "^fill_timing" $(FILL_TIMING)/none.log $(FILL_TIMING)/fill.log
 
+# The kit's extra DRC rules, which sign-off leaves out (extra_rules = false):
+# flat on the whole block, two parts of them did not finish in a session, so
+# they run flat on 7 x 5 windows with a 30 um halo, a marker counting for the
+# window whose core holds it (flow/checks/extra_drc.py)
+.PHONY: drc-extra drc-extra-case
+EXTRA_DRC         = $(CURDIR)/build/extra_drc
+EXTRA_DRC_WORKERS = 5
+
+drc-extra: fill
+	rm -rf $(EXTRA_DRC)/final
+	$(PYTHON_EXE) flow/checks/extra_drc.py $(FINAL_RESULTS)/6_final_fill.gds stch $(EXTRA_DRC)/final 7 5 30 $(EXTRA_DRC_WORKERS)
+
+drc-extra-case:
+	rm -rf $(EXTRA_DRC)/case
+	mkdir -p $(EXTRA_DRC)/case
+	$(PYTHON_EXE) tests/cases/drc/extra_drc_case.py $(EXTRA_DRC)/case/case.gds
+	@status=0; $(PYTHON_EXE) flow/checks/extra_drc.py $(EXTRA_DRC)/case/case.gds stch $(EXTRA_DRC)/case 1 1 30 1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "drc-extra-case: the check fails on the narrow NWell, as it must"; \
+	else echo "drc-extra-case: the check gave exit status $$status on the narrow NWell"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
