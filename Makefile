@@ -427,7 +427,7 @@ layout-image-final:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
-ci: bench mutants sram-rule-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
+ci: bench mutants sram-rule-case drc-extra-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -527,10 +527,10 @@ check-supply-em-case:
 # Every stage to GDS and the views, then the sign-off command and, beside
 # it, each of the project's checks, all of them run even where one fails.
 # The electromigration check follows the sign-off run, whose workload power
-# it reads.
+# it reads, and the kit's extra DRC rules follow it too, for their 5 workers.
 SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
                  scan-shift scan-shift-case four-state-final fill-timing
-SIGNOFF_AFTER  = check-supply-em check-supply-em-case
+SIGNOFF_AFTER  = check-supply-em check-supply-em-case drc-extra drc-extra-case
 
 signoff: views
 	@mkdir -p $(SIGNOFF_DIR); \
