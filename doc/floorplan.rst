@@ -569,7 +569,8 @@ below gives the global densities that the kit's density rules print for run
    Metal5     10.09%      40.41%     40.41%     35 to 60%
    ========== =========== ========== ========== ============
 
-Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
+Run 22, with the two-pass trunk stage, gave the same densities to the
+hundredth of a point. Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
 cells with almost no Activ, and only 0.31 mm2 of the core lies outside every
 cell outline, so a change to the rows or the border can take it under 35%.
 The cure is more Activ in the rows, such as decap cells placed before
@@ -606,8 +607,9 @@ after the trunk stage (runs 19 to 21).
    2.0 / 1.0 um on Metal5 (run 21)
    =================================== ============ ================================
 
-Floating fill couples less than grounded fill, so with run 21's clearances
-the fill costs at most 0.033 ns of setup at slow and setup with fill is met
+Run 22 gave the same bound, +0.009 ns. Floating fill couples less than
+grounded fill, so with run 21's clearances the fill costs at most 0.033 ns
+of setup at slow and setup with fill is met
 by this bound. The bound rests on the flow's extraction rules, which model
 the grounded fill as any other grounded metal; no tool here extracts
 floating fill.
