@@ -49,4 +49,5 @@ file is that of run 22's whole run.
    21 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    22 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    23 trunk_widths   trunk         -            -           -             0        -          30,523 -
+   24 extra_drc      extra DRC     -            -           -             -        0 (extra)  30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

@@ -48,8 +48,10 @@ own, then through run 21's fill, the views, the sign-off command whole and
 the project's checks; run 23 repeated the stage on run 16's database and
 gave the same files. `runs/signoff.csv` is from run 22's whole sign-off run
 with `--record`, and every figure below is run 22's unless the row names
-another run. Commits after `0fee356` change only comments in
-`flow/widen_tapers.tcl`, run records, documents, `signoff/pending`,
+another run. Commits after `0fee356` change no stage of the flow: they
+change comments in `flow/widen_tapers.tcl`, add the extra-rule DRC check
+(`make drc-extra`, commit `23b0874`, run 24 on run 22's GDS) with its
+failing case in CI, and change run records, documents, `signoff/pending`,
 `runs/signoff.csv`, the picture and this README. Each run has a record in
 `runs/`; `signoff/pending` lists what is open.
 
@@ -71,7 +73,8 @@ another run. Commits after `0fee356` change only comments in
 | Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 22 |
 | Trunk width | 2x minimum above leaves | 0 narrow segments; 5 shapes at minimum width within 2 um of a pin, all on Metal2 (4 into SRAM clock pins, 1 segment of 2.52 um); run 19, before signal nets were moved: 42; before the trunk stage: 1 narrow segment, 116 narrow patches and 4,650 pin tapers (open) | `make check-trunk-width`, run 22 |
 | Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 22 sign-off |
-| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS; extra rules not run, see below | run 22 sign-off |
+| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS | run 22 sign-off |
+| DRC, the kit's extra rules (outside sign-off) | 0 | 0 markers, all 272 rules, 35 flat windows with a 30 um halo, see below | `make drc-extra`, run 24 |
 | Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 22 sign-off |
 | Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.042 ns without fill | `make fill-timing`, run 22 |
 | Power at the full-occupancy workload | | 310.34 mW at typical | run 22 sign-off |
@@ -88,8 +91,13 @@ of the extra rules (the remaining front-end rules and the latch-up rules)
 run flat on one thread each and did not finish within a session on run 8's
 layout (16 of 179 rules in 4 h 32 min). `signoff/stch.toml` therefore sets
 `[decks] extra_rules = false`, which leaves the extra rules out as a release
-of a block over 10,000 cells does; **the kit's extra rules are not run on
-this block**. The main rules passed with no marker on run 11 in the first
+of a block over 10,000 cells does, so **the sign-off verdict does not cover
+the kit's extra rules**. Outside sign-off, `make drc-extra` runs the kit's
+full deck unchanged and flat on 7 x 5 windows of the filled GDS, each with a
+30 um halo, and counts a marker for the window whose core holds it: on run
+22 all 272 rules finished in every window with no marker (run 24,
+`runs/extra_drc.rst`). The windows are not one flat run of the whole block;
+the record says where they can differ. The main rules passed with no marker on run 11 in the first
 whole sign-off run that finished (`runs/whole_signoff.rst`, 21 minutes in
 all), and on runs 12 to 19, 21 and 22; run 20 failed the Metal5 window density. The density rules (`[decks] density`) run on
 the GDS with the project's metal and Activ fill (`make fill`), which is
@@ -108,8 +116,9 @@ upper bound of the fill's effect, which the sign-off extraction does not
 see: +0.009 ns, run 22), the SRAM datasheet's enable rule in the bench, a
 clean rebuild of the flow that repeats run 15 exactly (run 16), and CI.
 What is open: the trunk width at 5 shapes beside the pins (`signoff/pending`). The
-kit's extra DRC rules are not run. Flat timing across a hierarchy does not
-apply, because the block is one flat level.
+kit's extra DRC rules ran only outside sign-off, by windows (run 24). Flat
+timing across a hierarchy does not apply, because the block is one flat
+level.
 
 ## Tools
 
@@ -123,7 +132,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule and extra DRC rule cases; 725 s in a clean clone at commit `0dd7754` with a bare environment (PATH and PDK_ROOT only), beside other runs |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule and extra DRC rule cases; 722 s in a clean clone at commit `7caf6c4` with a bare environment (PATH and PDK_ROOT only), beside other runs |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
