@@ -241,7 +241,10 @@ The dropped targets are ``clock_pad_u_control_u_core_control_u_apply_gate_u_cell
 dropped in rounds 1 and 2) and ``clknet_3_0_0_clock_tap_h23_1_out`` (its
 moved net broke the antenna ratio). The second pass laid the 18 new wires in
 by name (0 antenna violations on them) and widened 3 paths and 3 patches
-centred, 1 path one-sided, and cut 2 paths short. The other 323 tapered
+centred, 1 path one-sided, and cut 2 paths short. Its log also counts
+3 paths kept: the two that the first pass had cut short, which it read
+again and left as they were, and the segment of
+``clock_pad_u_control_u_core_control_u_apply_gate_u_cell_212771``. The other 323 tapered
 paths and 790 patches that it read already lay in wide metal, most of them
 beside a one-sided patch of the first pass.
 
