@@ -179,11 +179,49 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SRAM_INPUTS=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
+# Leaf drivers for SRAM clock pins
+# ----------------------------------------------------------------------------
+# The final round can leave an SRAM read clock pin on a trunk net. Each such
+# pin gets a buffer of its own beside the SRAM (flow/sram_leaves.tcl), the
+# changed nets are routed with every other wire held (flow/route_held.tcl),
+# and their wires are laid into the edited database (flow/splice_wires.tcl).
+LEAF_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/leaf
+LEAF_LOGS     = $(WORK_HOME)/logs/ihp-sg13g2/stch/leaf
+ROUTE_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: leaf
+leaf: eco
+	$(MAKE) --no-print-directory $(LEAF_RESULTS)/6_final.odb
+
+$(LEAF_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds flow/sram_leaves.tcl flow/route_held.tcl flow/splice_wires.tcl \
+                             flow/wire_edit.tcl flow/clock_network.tcl flow/fastroute.tcl flow/scale_spef.py
+	mkdir -p $(LEAF_RESULTS) $(LEAF_LOGS)
+	for pair in $(ECO_CAP_SCALE); do \
+	  python3 flow/scale_spef.py $(ECO_RESULTS)/6_final.spef $${pair#*:} $(LEAF_RESULTS)/6_0_$${pair%%:*}.spef || exit 1; \
+	done
+	LEAF_BASE_DIR=$(ECO_RESULTS) $(ORFS) FLOW_VARIANT=leaf run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sram_leaves.tcl RUN_LOG_NAME_STEM=6_0_leaf
+	test -s $(LEAF_RESULTS)/6_0_edit.odb
+	HELD_LEFS="$(ROUTE_LEFS)" HELD_DEF=$(LEAF_RESULTS)/6_0_edit.def HELD_NETS=$(LEAF_RESULTS)/leaf_nets.txt \
+	  HELD_WIRES=$(LEAF_RESULTS)/leaf_wires.txt HELD_DIR=$(LEAF_RESULTS)/held \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/route_held.tcl > $(LEAF_LOGS)/6_0_route.log 2>&1 \
+	  || { tail -n 20 $(LEAF_LOGS)/6_0_route.log; exit 1; }
+	grep -h "route_held" $(LEAF_LOGS)/6_0_route.log
+	SPLICE_DB_IN=$(LEAF_RESULTS)/6_0_edit.odb SPLICE_WIRES=$(LEAF_RESULTS)/leaf_wires.txt SPLICE_DB_OUT=$@.new \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/splice_wires.tcl > $(LEAF_LOGS)/6_0_splice.log 2>&1 \
+	  || { tail -n 20 $(LEAF_LOGS)/6_0_splice.log; exit 1; }
+	grep -h "splice_wires" $(LEAF_LOGS)/6_0_splice.log
+	cp $(ECO_RESULTS)/6_final.sdc $(LEAF_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Clock trunk widths at the pins
 # ----------------------------------------------------------------------------
 # The detailed router narrows the double-width clock trunks to minimum width
 # near each pin it reaches. flow/widen_tapers.tcl widens those segments and
-# the router's minimum-area patches on trunk nets again on the final round's
+# the router's minimum-area patches on trunk nets again on the leaf stage's
 # database, where the kit's Metal(n) spacing rules allow, as a metal-only
 # ECO. The flow's final report then extracts again and streams the GDS.
 # Variant trunk is the hand-off.
@@ -191,16 +229,13 @@ TRUNK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/trunk
 FINAL_RESULTS := $(TRUNK_RESULTS)
 
 .PHONY: trunk
-trunk: eco
+trunk: leaf
 	$(MAKE) --no-print-directory $(TRUNK_RESULTS)/6_final.gds
 
 TRUNK_LOGS  = $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk
 TRUNK_WIDEN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/widen_tapers.tcl
 TRUNK_CLEAR_ROUNDS     = 4
 TRUNK_CLEAR_ITERATIONS = 8
-TRUNK_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # Two widening passes. The first widens what fits and lists the widenings
 # that would fit once a few signal wires moved (targets). Those signal nets
@@ -212,10 +247,10 @@ TRUNK_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # gives up a target whose moved net meets an SRAM, a pin or a fixed net. The
 # second pass lays the new wires into the first pass's database and widens
 # again.
-$(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl flow/widen_tapers.py flow/wire_edit.tcl \
+$(TRUNK_RESULTS)/6_final.gds: $(LEAF_RESULTS)/6_final.odb flow/widen_tapers.tcl flow/widen_tapers.py flow/wire_edit.tcl \
                               flow/trunk_clear.tcl flow/fastroute.tcl
 	mkdir -p $(TRUNK_RESULTS) $(TRUNK_LOGS)
-	WIDEN_DB_IN=$(ECO_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_0_widen.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen_first \
+	WIDEN_DB_IN=$(LEAF_RESULTS)/6_final.odb WIDEN_DB_OUT=$(TRUNK_RESULTS)/6_0_widen.odb WIDEN_DIR=$(TRUNK_RESULTS)/widen_first \
 	  WIDEN_DEF_OUT=$(TRUNK_RESULTS)/6_0_widen.def \
 	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen.log; exit 1; }
 	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen.log
@@ -224,7 +259,7 @@ $(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl f
 	while true; do \
 	  log=$(TRUNK_LOGS)/6_0_clear_$$round.log; \
 	  previous=$(TRUNK_RESULTS)/clear/round$$((round - 1)); \
-	  CLEAR_LEFS="$(TRUNK_LEFS)" CLEAR_DEF=$(TRUNK_RESULTS)/6_0_widen.def \
+	  CLEAR_LEFS="$(ROUTE_LEFS)" CLEAR_DEF=$(TRUNK_RESULTS)/6_0_widen.def \
 	    CLEAR_TARGETS=$(TRUNK_RESULTS)/widen_first/targets.txt CLEAR_FIXED=$(TRUNK_RESULTS)/widen_first/fixed.txt \
 	    CLEAR_EXTRA=$$previous/extra.txt CLEAR_DROP=$$previous/drop.txt CLEAR_END_ITERATION=$(TRUNK_CLEAR_ITERATIONS) \
 	    CLEAR_WIRES=$(TRUNK_RESULTS)/clear_wires.txt CLEAR_DIR=$(TRUNK_RESULTS)/clear/round$$round FLOW_DIR=$(CURDIR)/flow \
@@ -238,8 +273,8 @@ $(TRUNK_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/widen_tapers.tcl f
 	  WIDEN_SPLICE=$(TRUNK_RESULTS)/clear_wires.txt \
 	  $(TRUNK_WIDEN) > $(TRUNK_LOGS)/6_0_widen_second.log 2>&1 || { tail -n 20 $(TRUNK_LOGS)/6_0_widen_second.log; exit 1; }
 	grep -h "widen_tapers" $(TRUNK_LOGS)/6_0_widen_second.log
-	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_final.sdc
+	cp $(LEAF_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_1_fill.sdc
+	cp $(LEAF_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(TRUNK_RESULTS)/1_2_yosys.v
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=trunk do-6_report do-gds

@@ -102,48 +102,7 @@ foreach name $movers {
 # ----------------------------------------------------------------------------
 # Every other net held as special wiring
 # ----------------------------------------------------------------------------
-set path_itr   [odb::dbWirePathItr]
-set path_item  [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held 0
-set boxes 0
-foreach net [$block getNets] {
-  if {[dict exists $moving [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path_item]} {
-      while {[$path_itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set box  [$shape getBox]
-          set bbox [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$box xMin] - [$bbox xMin]}] [expr {[$box yMin] - [$bbox yMin]}] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr boxes
-      }
-    }
-    foreach patch [wire_patches $wire] {
-      lassign $patch layer x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-      incr boxes
-    }
-    odb::dbWire_destroy $wire
-  }
-  if {![$net isSpecial]} {
-    $net setSpecial
-    incr held
-  }
-}
+lassign [hold_other_nets $block $moving] held boxes
 utl::info FLW 913 "trunk_clear: $held nets held as $boxes special shapes, [dict size $moving] nets to route again"
 
 # Targets as metal of their trunk nets
@@ -277,26 +236,5 @@ if {$markers > 0 || $antenna_nets > 0} {
 # ----------------------------------------------------------------------------
 # New wires by name
 # ----------------------------------------------------------------------------
-set out   [open $::env(CLEAR_WIRES) w]
-set vias  [dict create]
-set wires {}
-dict for {name net} $moving {
-  set paths [decode_wire [$net getWire]]
-  foreach path $paths {
-    foreach item [lindex $path 2] {
-      if {[lindex $item 0] eq "via"} {
-        set via [lindex $item 2]
-        dict set vias [$via getName] [via_boxes $via]
-      }
-    }
-  }
-  lappend wires [list net $name [wire_to_names $paths]]
-}
-dict for {name boxes} $vias {
-  puts $out [list via $name $boxes]
-}
-foreach wire $wires {
-  puts $out $wire
-}
-close $out
-utl::info FLW 917 "trunk_clear: [dict size $moving] nets routed again, [dict size $vias] block vias used"
+set vias [write_named_wires $::env(CLEAR_WIRES) $moving]
+utl::info FLW 917 "trunk_clear: [dict size $moving] nets routed again, $vias block vias used"

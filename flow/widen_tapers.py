@@ -20,11 +20,13 @@ DECISIONS gets one line for each: net index position choice [rect] [bridges],
 where choice is "inside" (the shape lies in the net's metal that is twice
 minimum width already, and stays), "centred" (the path takes the non-default rule, or the patch
 grows on both sides), "plus" or "minus" (a patch beside the path, or the
-patch grows, on the side of larger or smaller coordinate) or "kept". A
+patch grows, on the side of larger or smaller coordinate), "stepped" (a
+patch on one side of a straight path up to a point and on the other side
+from there on) or "kept". A
 patch's line goes on with its new corners relative to its point. Bridges
 follow as corners relative to the same point (a patch) or to the path's last
 point: metal of the net that closes a notch between the widening and the
-net's own metal.
+net's own metal. A stepped path's two patches follow in the same way.
 
 Each choice is checked, in that order, against the kit's Metal(n) rules as
 its DRC deck writes them: space or notch of 0.21 um (Mn.b, Euclidean),
@@ -282,6 +284,40 @@ def variants(grid, net, choices, wide, grid_step):
             yield "centred", boxes + block, block, block, None
 
 
+def steps(points, width, wide, grid_step):
+    """A straight segment widened on one side from one end up to a point and
+    on the other side from there on, the two patches overlapping by half the
+    rule width, for a segment whose neighbours leave room on a different side
+    at each end: as (choice, new metal, boxes to lie in wide metal, patches,
+    cut)."""
+    if len(points) != 2:
+        return
+    base = segment_boxes(points, width // 2)
+    if not base:
+        return
+    (base,) = base
+    vertical = points[0][0] == points[1][0]
+    low, high = (base.bottom, base.top) if vertical else (base.left, base.right)
+    grow, overlap = wide - width, wide // 2
+    step = 10 * grid_step
+    first = low + wide + overlap
+    first += -first % grid_step
+    for split in range(first, high - wide - overlap + 1, step):
+        for lower_plus in (True, False):
+            if vertical:
+                lower = (base.right, low, base.right + grow, split + overlap) if lower_plus \
+                    else (base.left - grow, low, base.left, split + overlap)
+                upper = (base.left - grow, split - overlap, base.left, high) if lower_plus \
+                    else (base.right, split - overlap, base.right + grow, high)
+            else:
+                lower = (low, base.top, split + overlap, base.top + grow) if lower_plus \
+                    else (low, base.bottom - grow, split + overlap, base.bottom)
+                upper = (split - overlap, base.bottom - grow, high, base.bottom) if lower_plus \
+                    else (split - overlap, base.top, high, base.top + grow)
+            patches = [kdb.Box(*lower), kdb.Box(*upper)]
+            yield "stepped", patches, patches + [base], patches, None
+
+
 def cuts(points, width, wide, grid_step):
     """A straight segment widened by a patch from one end up to a new point,
     the rest left at minimum width at the other end, the widened part as
@@ -381,6 +417,8 @@ def main():
                 decisions.append(f"{net} {index} {position} inside")
                 continue
             whole = list(variants(grid, net, choices, wide, grid_step))
+            if kind == "C":
+                whole += list(steps(points, width, wide, grid_step))
             partial = list(cuts(points, width, wide, grid_step)) if kind == "C" else []
             # Whole widenings as they stand, then with signal wires moved;
             # then the shortest cut, as it stands or with wires moved
@@ -413,7 +451,7 @@ def main():
                 found = blocking_nets(grid, net, choices[0][1])
                 blockers.append(f"{net} {index} " + " ".join(sorted(found)))
             tally[(kind, choice)] += 1
-            if extra and choice != "cut":
+            if extra and choice not in ("cut", "stepped"):
                 tally[(kind, "bridged")] += 1
             decision = f"{net} {index} {position} {choice}"
             if cut:
@@ -435,7 +473,8 @@ def main():
             handle.write("".join(line + "\n" for line in targets))
     for kind, label in (("C", "paths"), ("R", "patches")):
         print(f"widen_tapers.py: {label} " + ", ".join(f"{key} {tally[(kind, key)]}"
-                                                  for key in ("inside", "centred", "plus", "minus", "cut", "kept", "bridged", "target")))
+                                                  for key in ("inside", "centred", "plus", "minus", "stepped", "cut", "kept",
+                                                              "bridged", "target")))
     if targets_path != "-":
         print(f"widen_tapers.py: {len(movers)} nets to route again around the targets")
 

@@ -10,9 +10,10 @@
 # those nets on the routed database, where the kit's spacing rules allow it.
 # The segment takes the net's non-default rule (centred), or a patch of
 # minimum width on its free side makes the metal twice minimum width
-# (one-sided), with bridges or a block of the net's metal where the widening
-# would leave a notch to its own wiring, or the segment is cut short at an
-# SRAM pin. widen_tapers.py makes the choice against the kit's Metal(n)
+# (one-sided), or a patch on one side at one end and on the other side at
+# the other end (stepped), with bridges or a block of the net's metal where
+# the widening would leave a notch to its own wiring, or the segment is cut
+# short at an SRAM pin. widen_tapers.py makes the choice against the kit's Metal(n)
 # rules on the shapes around each widening (floorplan and power grid
 # description, section 12).
 #
@@ -44,41 +45,7 @@ source [file join [file dirname [info script]] wire_edit.tcl]
 # Signal wires routed again around the widenings (trunk_clear.tcl)
 # ----------------------------------------------------------------------------
 if {[info exists ::env(WIDEN_SPLICE)] && $::env(WIDEN_SPLICE) ne ""} {
-  set spliced {}
-  set file [open $::env(WIDEN_SPLICE)]
-  while {[gets $file line] >= 0} {
-    switch [lindex $line 0] {
-      via {
-        lassign $line kind name boxes
-        set via [$block findVia $name]
-        if {$via eq "NULL"} {
-          set via [odb::dbVia_create $block $name]
-          foreach box $boxes {
-            lassign $box layer x0 y0 x1 y1
-            odb::dbBox_create $via [named_layer $tech $layer] $x0 $y0 $x1 $y1
-          }
-        } elseif {[via_boxes $via] ne $boxes} {
-          utl::error FLW 896 "widen_tapers: via $name differs from the database's"
-        }
-      }
-      net {
-        lassign $line kind name named
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          utl::error FLW 897 "widen_tapers: no net $name to splice"
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        encode_wire [odb::dbWire_create $net] [wire_from_names $block $named]
-        lappend spliced $name
-      }
-      default {
-        utl::error FLW 898 "widen_tapers: cannot parse '[string range $line 0 80]' in $::env(WIDEN_SPLICE)"
-      }
-    }
-  }
-  close $file
+  set spliced [splice_wires $block $::env(WIDEN_SPLICE)]
   set antenna_nets 0
   foreach name $spliced {
     incr antenna_nets [check_antennas -net $name]
@@ -370,7 +337,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-set tally [dict create inside 0 centred 0 plus 0 minus 0 cut 0 kept 0]
+set tally [dict create inside 0 centred 0 plus 0 minus 0 stepped 0 cut 0 kept 0]
 set cut_points 0
 set patch_tally [dict create inside 0 centred 0 plus 0 minus 0 kept 0]
 foreach net_name [dict keys $decisions] {
@@ -438,7 +405,7 @@ foreach net_name [dict keys $decisions] {
     } elseif {$choice eq "centred"} {
       set path [widen_path_centred $path $layer $ndr]
       lassign $path start rule body
-    } else {
+    } elseif {$choice in {plus minus}} {
       # One straight segment: a patch beside it, relative to its last point
       lassign [lindex $points 0] x0 y0 e0
       lassign [lindex $points end] x1 y1 e1
@@ -456,7 +423,8 @@ foreach net_name [dict keys $decisions] {
       }
       lappend items [list rect {*}$patch]
     }
-    # Bridges and blocks, relative to the same point
+    # Bridges, blocks and the patches of a stepped widening, relative to the
+    # same point
     foreach {dx0 dy0 dx1 dy1} $rects {
       lappend items [list rect $dx0 $dy0 $dx1 $dy1]
     }
@@ -471,9 +439,9 @@ foreach net_name [dict keys $decisions] {
     encode_wire [$net getWire] $paths
   }
 }
-utl::info FLW 875 [format "widen_tapers: paths %d inside wide metal, %d centred, %d one-sided, %d cut short, %d kept; patches %d inside wide metal, %d centred, %d one-sided, %d kept" \
+utl::info FLW 875 [format "widen_tapers: paths %d inside wide metal, %d centred, %d one-sided, %d stepped, %d cut short, %d kept; patches %d inside wide metal, %d centred, %d one-sided, %d kept" \
   [dict get $tally inside] [dict get $tally centred] [expr {[dict get $tally plus] + [dict get $tally minus]}] \
-  [dict get $tally cut] [dict get $tally kept] [dict get $patch_tally inside] [dict get $patch_tally centred] \
+  [dict get $tally stepped] [dict get $tally cut] [dict get $tally kept] [dict get $patch_tally inside] [dict get $patch_tally centred] \
   [expr {[dict get $patch_tally plus] + [dict get $patch_tally minus]}] [dict get $patch_tally kept]]
 
 write_db $::env(WIDEN_DB_OUT)

@@ -2,7 +2,8 @@
 # wire_edit.tcl : decode and encode routed wires of the database
 # ============================================================================
 
-# Used by widen_tapers.tcl.
+# Used by widen_tapers.tcl, trunk_clear.tcl, sram_leaves.tcl and
+# route_held.tcl.
 
 # ----------------------------------------------------------------------------
 # Wire decoding
@@ -172,15 +173,15 @@ proc wire_patches {wire} {
 # ----------------------------------------------------------------------------
 # Wires by name
 # ----------------------------------------------------------------------------
-# A decoded wire with its layers, vias, pins and ports named, so that it can
-# be written to a file and laid into another database of the same design.
-# Non-default rules are not carried.
+# A decoded wire with its layers, vias, pins, ports and non-default rules
+# named, so that it can be written to a file and laid into another database
+# of the same design.
 proc wire_to_names {paths} {
   set named {}
   foreach path $paths {
     lassign $path start rule body
     if {$rule ne "NULL"} {
-      utl::error FLW 890 "wire_to_names: a path has a non-default rule"
+      set rule [[$rule getNonDefaultRule] getName]
     }
     switch [lindex $start 0] {
       P       { lset start 1 [[lindex $start 1] getName] }
@@ -198,7 +199,7 @@ proc wire_to_names {paths} {
       }
       lappend new_body $item
     }
-    lappend named [list $start NULL $new_body]
+    lappend named [list $start $rule $new_body]
   }
   return $named
 }
@@ -246,7 +247,22 @@ proc wire_from_names {block named} {
       }
       lappend new_body $item
     }
-    lappend paths [list $start NULL $new_body]
+    lappend paths [list $start $rule $new_body]
+  }
+
+  # A rule applies per layer: find each path's layer first
+  set layers [path_layers [lmap path $paths {lreplace $path 1 1 NULL}]]
+  set index 0
+  foreach path $paths layer $layers {
+    set rule [lindex $path 1]
+    if {$rule ne "NULL"} {
+      set ndr [$block findNonDefaultRule $rule]
+      if {$ndr eq "NULL" || [$ndr getLayerRule $layer] eq "NULL"} {
+        utl::error FLW 889 "wire_from_names: no non-default rule $rule on [$layer getName]"
+      }
+      lset paths $index 1 [$ndr getLayerRule $layer]
+    }
+    incr index
   }
   return $paths
 }
@@ -266,4 +282,127 @@ proc via_boxes {via} {
     lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $boxes
+}
+
+# ----------------------------------------------------------------------------
+# Routing a few nets of a routed design
+# ----------------------------------------------------------------------------
+# On a routed database the detailed router takes up every net again, so a
+# session that routes only a few nets turns every other net's wire into
+# special wiring first, which the routers keep and route around. moving is a
+# dict of the nets to route, by name. Returns {nets shapes} held.
+proc hold_other_nets {block moving} {
+  set path_itr   [odb::dbWirePathItr]
+  set path_item  [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held  0
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[dict exists $moving [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      $path_itr begin $wire
+      while {[$path_itr getNextPath $path_item]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set box  [$shape getBox]
+            set bbox [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$box xMin] - [$bbox xMin]}] [expr {[$box yMin] - [$bbox yMin]}] NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          }
+          incr boxes
+        }
+      }
+      foreach patch [wire_patches $wire] {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        incr boxes
+      }
+      odb::dbWire_destroy $wire
+    }
+    if {![$net isSpecial]} {
+      $net setSpecial
+      incr held
+    }
+  }
+  return [list $held $boxes]
+}
+
+# The wires of the routed nets by name, with the block vias they use, one
+# line each; returns the number of block vias
+proc write_named_wires {path moving} {
+  set out   [open $path w]
+  set vias  [dict create]
+  set wires {}
+  dict for {name net} $moving {
+    set paths [decode_wire [$net getWire]]
+    foreach wire_path $paths {
+      foreach item [lindex $wire_path 2] {
+        if {[lindex $item 0] eq "via"} {
+          set via [lindex $item 2]
+          dict set vias [$via getName] [via_boxes $via]
+        }
+      }
+    }
+    lappend wires [list net $name [wire_to_names $paths]]
+  }
+  dict for {name boxes} $vias {
+    puts $out [list via $name $boxes]
+  }
+  foreach wire $wires {
+    puts $out $wire
+  }
+  close $out
+  return [dict size $vias]
+}
+
+# Lays the wires that write_named_wires wrote into the block, each in place
+# of the net's wire; returns the names of the nets
+proc splice_wires {block path} {
+  set tech    [$block getTech]
+  set spliced {}
+  set file    [open $path]
+  while {[gets $file line] >= 0} {
+    switch [lindex $line 0] {
+      via {
+        lassign $line kind name boxes
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+          set via [odb::dbVia_create $block $name]
+          foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbBox_create $via [named_layer $tech $layer] $x0 $y0 $x1 $y1
+          }
+        } elseif {[via_boxes $via] ne $boxes} {
+          utl::error FLW 896 "splice_wires: via $name differs from the database's"
+        }
+      }
+      net {
+        lassign $line kind name named
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 897 "splice_wires: no net $name to splice"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        encode_wire [odb::dbWire_create $net] [wire_from_names $block $named]
+        lappend spliced $name
+      }
+      default {
+        utl::error FLW 898 "splice_wires: cannot parse '[string range $line 0 80]' in $path"
+      }
+    }
+  }
+  close $file
+  return $spliced
 }

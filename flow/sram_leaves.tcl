@@ -1,0 +1,196 @@
+# ============================================================================
+# sram_leaves.tcl : a leaf driver for each SRAM clock pin on a trunk net
+# ============================================================================
+
+# Run through the flow's environment with FLOW_VARIANT=leaf (make leaf). The
+# final repair round moves a late SRAM read clock pin one level up the tree
+# (eco.tcl, SRAM read clock advance), onto a net that also feeds buffers of
+# the tree. That net is a trunk and must run at twice minimum width up to the
+# pin, which the SRAM's pin pitch does not allow. Each SRAM clock pin on a
+# trunk net therefore gets a buffer of its own beside the SRAM, a copy of
+# the pin's present driver, fed from the net ahead of that driver where it
+# has room for a load, so that the pin keeps its arrival. The pin's new net
+# is a leaf. Otherwise the buffer is fed from the pin's own net, one buffer
+# later.
+#
+# This session makes the netlist and placement edits on the final round's
+# database, takes the wires off the nets whose pins changed and writes the
+# result (6_0_edit.odb and .def) with the list of nets to route
+# (leaf_nets.txt). route_held.tcl routes those nets with every other net
+# held, and splice_wires.tcl lays them in.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_network.tcl]
+source [file join [file dirname [info script]] wire_edit.tcl]
+
+set base_dir $::env(LEAF_BASE_DIR)
+set leaf_dir $::env(RESULTS_DIR)
+
+set ::env(RESULTS_DIR) $base_dir
+load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $leaf_dir
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $leaf_dir/6_0_$corner.spef
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAM read clocks
+# ----------------------------------------------------------------------------
+# Read slack and advance of each SRAM's read clock, at the first corner.
+# The advance is measured as the clock latency check measures it: the
+# latest capture register of the read data against the read clock.
+set first_corner [lindex $::env(CORNERS) 0]
+proc read_clock_report {stage} {
+  set sinks [lindex [clock_network::walk [get_nets core_clk]] 1]
+  foreach sink $sinks {
+    set arrival([get_full_name [get_cells -of_objects $sink]]) [get_property $sink arrival_max_rise]
+  }
+  foreach sram [get_cells -filter "ref_name =~ RM_*"] {
+    set paths [find_timing_paths -from [get_pins -of_objects $sram -filter "lib_pin_name =~ B_DOUT*"] \
+                 -path_delay max -group_path_count 1000 -endpoint_path_count 1 -corner $::first_corner]
+    set slack  1e9
+    set latest -1e9
+    foreach path $paths {
+      set slack [expr {min($slack, [get_property $path slack])}]
+      set cell  [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      if {[info exists arrival($cell)]} {
+        set latest [expr {max($latest, $arrival($cell))}]
+      }
+    }
+    set clock [get_pins -of_objects $sram -filter "lib_pin_name == B_CLK"]
+    utl::info FLW 931 [format "SRAM leaves, %s: %s read slack %.3f ns, read clock at %.3f ns, advance %.3f ns" \
+      $stage [get_full_name $sram] $slack [get_property $clock arrival_max_rise] \
+      [expr {$latest - [get_property $clock arrival_max_rise]}]]
+  }
+}
+read_clock_report before
+
+# ----------------------------------------------------------------------------
+# Leaf drivers
+# ----------------------------------------------------------------------------
+# Just outside the SRAM's halo, level with the pin, in database units
+proc leaf_site {iterm master} {
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x   [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {([$pin yMin] + [$pin yMax]) / 2 - [$box yMin] < [$box yMax] - ([$pin yMin] + [$pin yMax]) / 2} {
+    set y [expr {[$box yMin] - 12 * $dbu - [$master getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + 12 * $dbu}]
+  }
+  return [list $x $y]
+}
+
+set trunk_nets [dict create]
+foreach entry [lindex [clock_network::walk [get_nets core_clk]] 0] {
+  lassign $entry net kind
+  if {$kind eq "trunk"} {
+    dict set trunk_nets [get_full_name $net] 1
+  }
+}
+
+set fanout_limit 8
+set changed [dict create]
+set leaves  0
+foreach sram [get_cells -filter "ref_name =~ RM_*"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![dict exists $trunk_nets [get_full_name $net]]} {
+      continue
+    }
+    set driver      [get_pins -of_objects $net -filter "direction == output"]
+    set driver_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master      [$driver_cell getMaster]
+    set feed        $net
+    set upper       [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    if {[string match sg13g2_buf_* [$master getName]] && $upper ne ""
+        && [llength [get_pins -of_objects $upper -filter "direction == input"]] < $fanout_limit} {
+      set feed $upper
+    }
+
+    set name  clock_sram_leaf_$leaves
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [odb::dbInst_create $block $master $name]
+    $inst setLocation {*}[leaf_site $iterm $master]
+    $inst setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    foreach buffer_pin [$inst getITerms] {
+      if {[$buffer_pin isInputSignal]} {
+        $buffer_pin connect [sta::sta_to_db_net $feed]
+      } elseif {[$buffer_pin isOutputSignal]} {
+        $buffer_pin connect $leaf_net
+      }
+    }
+    $iterm connect $leaf_net
+    foreach changed_net [list [sta::sta_to_db_net $net] [sta::sta_to_db_net $feed] $leaf_net] {
+      dict set changed [$changed_net getName] $changed_net
+    }
+    utl::info FLW 932 "SRAM leaves: [get_full_name $pin] was on trunk net [get_full_name $net], now on $name, fed from [get_full_name $feed] by a [$master getName]"
+    incr leaves
+  }
+}
+utl::info FLW 933 "SRAM leaves: $leaves leaf drivers"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Only the new buffers move: every other cell is locked for the legalizer
+remove_fillers
+set statuses {}
+foreach inst [$block getInsts] {
+  lappend statuses $inst [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_sram_leaf_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  if {![string match clock_sram_leaf_* [$inst getName]]} {
+    $inst setPlacementStatus $status
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing with the new buffers
+# ----------------------------------------------------------------------------
+# Placement estimates for the changed nets, the extraction for the rest
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $leaf_dir/6_0_$corner.spef
+}
+read_clock_report after
+foreach corner $::env(CORNERS) {
+  utl::info FLW 934 [format "SRAM leaves, %s: setup WNS %.3f ns, hold WNS %.3f ns (estimate)" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+# The changed nets lose their wires, to be routed again
+set out [open $leaf_dir/leaf_nets.txt w]
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $out $name
+}
+close $out
+
+write_db  $leaf_dir/6_0_edit.odb
+write_def $leaf_dir/6_0_edit.def
