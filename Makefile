@@ -128,8 +128,8 @@ gds: fill
 # (variant eco2), three (variant eco3) and the final round four (variant
 # eco) each read the round before, route globally in incremental mode and
 # detail-route every signal net again along its guides. After each round the
-# flow's final report extracts again and streams the GDS. Variant eco is the
-# hand-off.
+# flow's final report extracts again and streams the GDS. The leaf and trunk
+# stages follow.
 ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco1
 ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco2
 ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/eco3

@@ -417,7 +417,9 @@ scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
                         leaf keeps a load and the net above stays within the
                         fanout limit of 8; in run 11 the read clock of
                         ``u_left_memory.g_slot[3]`` led its read registers by
-                        0.01 ns and its read paths were the only setup misses
+                        0.01 ns and its read paths were the only setup misses.
+                        The leaf stage then gives the pin a driver of its own
+                        (section 12)
    slew, capacitance    ``repair_design`` with 10% margins
    strengthen           drivers over a limit by the extraction, or within 5% of
                         it, are upsized, or buffered where the kit has no larger
@@ -623,8 +625,27 @@ detailed router narrows such a wire to the minimum width within a few tracks
 of every instance pin that it reaches (a pin taper), and adds minimum-width
 patches beside via pads for the minimum area. This OpenROAD has no switch
 that stops the taper. The trunk stage (``make trunk``, variant ``trunk``)
-widens both on the final repair round's database as a metal-only change, and
-the flow's final report then extracts and streams the GDS again.
+widens both on the leaf stage's database as a metal-only change, and the
+flow's final report then extracts and streams the GDS again.
+
+An SRAM clock pin is a square of 0.26 um on Metal2 at the macro's edge, with
+its neighbouring pins 0.51 um away and obstructions between them, so no wire
+twice the minimum width can reach it. The SRAM clock pins must therefore hang
+on leaf nets. The repair's read clock step (section 10) moves a late read
+clock pin one level up the tree, onto a net that also feeds tree buffers,
+which makes that net a trunk. The leaf stage (``make leaf``, variant
+``leaf``, ``flow/sram_leaves.tcl``) gives each SRAM clock pin that is left on
+a trunk net a driver of its own, placed 12 um outside the SRAM level with the
+pin and legalized with every other cell locked. The driver is a copy of the
+pin's present driver, fed from the net ahead of it, so that the pin keeps
+about its arrival. Where that net already has 8 loads (the fanout limit),
+the copies start one level further up, a copy of each buffer on the way,
+and the nets between them take the double width rule. The changed nets are routed in
+a session of their own with every other wire held as special wiring
+(``flow/route_held.tcl``), as in the trunk stage below, and their wires are
+laid into the edited database by name, with their non-default rule
+(``flow/splice_wires.tcl``). The stage stops on a router marker, an antenna
+violation or an unrouted net.
 
 Each tapered segment and each narrow patch gets the first choice below that
 keeps the kit's Metal(n) rules for space and notch (Mn.b, 0.21 um), space to
@@ -651,6 +672,10 @@ wide, as the trunk width check wants.
                 notch under 0.21 um to the net's own wiring
    block        the centred widening and its bridges filled to one rectangle
                 at least 0.40 um both ways
+   stepped      a minimum-width patch on one side of a straight segment from
+                one end to a point, and on the other side from there on, the
+                two overlapping by 0.20 um, where a different neighbour
+                stands close at each end
    cut short    a new point splits a straight segment; a 0.40 um patch covers
                 it from the far end to that point, as far as it can reach, and
                 the part at the pin keeps its taper

@@ -20,7 +20,7 @@ in the Wimble-STCH floorplan and power grid description.
 
 The hand-off views are built by ``make views`` into ``build/views/`` from
 the final database of the trunk stage (``make trunk``), which follows the
-repair stage, as listed below.
+repair stage and the SRAM clock leaf stage (``make leaf``), as listed below.
 
 .. table:: Hand-off views
 

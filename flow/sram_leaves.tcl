@@ -7,11 +7,11 @@
 # (eco.tcl, SRAM read clock advance), onto a net that also feeds buffers of
 # the tree. That net is a trunk and must run at twice minimum width up to the
 # pin, which the SRAM's pin pitch does not allow. Each SRAM clock pin on a
-# trunk net therefore gets a buffer of its own beside the SRAM, a copy of
-# the pin's present driver, fed from the net ahead of that driver where it
-# has room for a load, so that the pin keeps its arrival. The pin's new net
-# is a leaf. Otherwise the buffer is fed from the pin's own net, one buffer
-# later.
+# trunk net therefore gets a driver of its own beside the SRAM: a copy of
+# the pin's present driver, fed from the net ahead of it. Where that net
+# already drives the fanout limit, the copies go one level further up, a copy
+# of each buffer on the way, so that the pin keeps about its arrival. The
+# pin's new net is a leaf.
 #
 # This session makes the netlist and placement edits on the final round's
 # database, takes the wires off the nets whose pins changed and writes the
@@ -97,7 +97,32 @@ foreach entry [lindex [clock_network::walk [get_nets core_clk]] 0] {
   }
 }
 
+# The chain of tree buffers above the pin, from its driver up to the first
+# net with room for one more load (Liberty's fanout limit of 8), which
+# feeds the copies
+proc copy_chain {net fanout_limit} {
+  set chain {}
+  while {1} {
+    set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+      return {}
+    }
+    set chain [linsert $chain 0 [sta::sta_to_db_inst $driver_cell]]
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+    if {$net eq ""} {
+      return {}
+    }
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $fanout_limit} {
+      return [list $net $chain]
+    }
+  }
+}
+
 set fanout_limit 8
+set double_width [$block findNonDefaultRule clock_double_width]
+if {$double_width eq "NULL"} {
+  utl::error FLW 930 "SRAM leaves: no non-default rule clock_double_width"
+}
 set changed [dict create]
 set leaves  0
 foreach sram [get_cells -filter "ref_name =~ RM_*"] {
@@ -106,36 +131,47 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
     if {$net eq "" || ![dict exists $trunk_nets [get_full_name $net]]} {
       continue
     }
-    set driver      [get_pins -of_objects $net -filter "direction == output"]
-    set driver_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set master      [$driver_cell getMaster]
-    set feed        $net
-    set upper       [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-    if {[string match sg13g2_buf_* [$master getName]] && $upper ne ""
-        && [llength [get_pins -of_objects $upper -filter "direction == input"]] < $fanout_limit} {
-      set feed $upper
+    set copy [copy_chain $net $fanout_limit]
+    if {$copy eq ""} {
+      utl::error FLW 935 "SRAM leaves: no chain of tree buffers above [get_full_name $pin]"
     }
+    lassign $copy feed chain
 
-    set name  clock_sram_leaf_$leaves
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst  [odb::dbInst_create $block $master $name]
-    $inst setLocation {*}[leaf_site $iterm $master]
-    $inst setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block $name]
-    $leaf_net setSigType CLOCK
-    $iterm disconnect
-    foreach buffer_pin [$inst getITerms] {
-      if {[$buffer_pin isInputSignal]} {
-        $buffer_pin connect [sta::sta_to_db_net $feed]
-      } elseif {[$buffer_pin isOutputSignal]} {
-        $buffer_pin connect $leaf_net
+    # Copies of the chain side by side beside the SRAM, every net between
+    # them a trunk at the double width rule, the last one's output the leaf
+    set iterm   [sta::sta_to_db_pin $pin]
+    set input   [sta::sta_to_db_net $feed]
+    set masters {}
+    set stage   0
+    foreach original $chain {
+      set master [$original getMaster]
+      set name   clock_sram_leaf_${leaves}_$stage
+      set inst   [odb::dbInst_create $block $master $name]
+      $inst setLocation {*}[leaf_site $iterm $master]
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      if {$stage < [llength $chain] - 1} {
+        $output setNonDefaultRule $double_width
       }
+      foreach buffer_pin [$inst getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+          $buffer_pin connect $input
+        } elseif {[$buffer_pin isOutputSignal]} {
+          $buffer_pin connect $output
+        }
+      }
+      dict set changed [$input getName] $input
+      dict set changed [$output getName] $output
+      lappend masters [$master getName]
+      set input $output
+      incr stage
     }
-    $iterm connect $leaf_net
-    foreach changed_net [list [sta::sta_to_db_net $net] [sta::sta_to_db_net $feed] $leaf_net] {
-      dict set changed [$changed_net getName] $changed_net
-    }
-    utl::info FLW 932 "SRAM leaves: [get_full_name $pin] was on trunk net [get_full_name $net], now on $name, fed from [get_full_name $feed] by a [$master getName]"
+    dict set changed [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $input
+    utl::info FLW 932 "SRAM leaves: [get_full_name $pin] was on trunk net [get_full_name $net], now on [$input getName],\
+      fed from [get_full_name $feed] through [join $masters ", "]"
     incr leaves
   }
 }

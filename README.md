@@ -137,7 +137,8 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
 | `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco) |
-| `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the final round's database in two passes, with the signal nets in the way routed again between them, then its final report and GDS (variant trunk, the hand-off) |
+| `make leaf` | the leaf stage: a driver of its own beside the SRAM for each SRAM clock pin that the final round left on a trunk net, and the changed nets routed with every other wire held (variant leaf) |
+| `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the leaf stage's database in two passes, with the signal nets in the way routed again between them, then its final report and GDS (variant trunk, the hand-off) |
 | `make fill` | metal and Activ fill added to the hand-off GDS (`trunk/6_final_fill.gds`), which sign-off reads |
 | `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
 | `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
