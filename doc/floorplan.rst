@@ -635,12 +635,13 @@ on leaf nets. The repair's read clock step (section 10) moves a late read
 clock pin one level up the tree, onto a net that also feeds tree buffers,
 which makes that net a trunk. The leaf stage (``make leaf``, variant
 ``leaf``, ``flow/sram_leaves.tcl``) gives each SRAM clock pin that is left on
-a trunk net a driver of its own, placed 12 um outside the SRAM level with the
-pin and legalized with every other cell locked. The driver is a copy of the
-pin's present driver, fed from the net ahead of it, so that the pin keeps
-about its arrival. Where that net already has 8 loads (the fanout limit),
-the copies start one level further up, a copy of each buffer on the way,
-and the nets between them take the double width rule. The changed nets are routed in
+a trunk net a driver of its own: a copy of the pin's present driver, fed
+from the net ahead of it, placed beside the original and legalized with
+every other cell locked. Where that net already has 8 loads (the fanout
+limit), the copies start one level further up, a copy of each buffer on the
+way, and the nets between them take the double width rule. The pin keeps
+about its arrival, and each net above gains only one load, which keeps the
+other SRAMs' clock advance. The changed nets are routed in
 a session of their own with every other wire held as special wiring
 (``flow/route_held.tcl``), as in the trunk stage below, and their wires are
 laid into the edited database by name, with their non-default rule

@@ -7,11 +7,11 @@
 # (eco.tcl, SRAM read clock advance), onto a net that also feeds buffers of
 # the tree. That net is a trunk and must run at twice minimum width up to the
 # pin, which the SRAM's pin pitch does not allow. Each SRAM clock pin on a
-# trunk net therefore gets a driver of its own beside the SRAM: a copy of
-# the pin's present driver, fed from the net ahead of it. Where that net
+# trunk net therefore gets a driver of its own: a copy of the pin's present
+# driver, placed beside it and fed from the net ahead of it. Where that net
 # already drives the fanout limit, the copies go one level further up, a copy
-# of each buffer on the way, so that the pin keeps about its arrival. The
-# pin's new net is a leaf.
+# of each buffer on the way. The pin keeps about its arrival, and the nets
+# above gain one load each. The pin's new net is a leaf.
 #
 # This session makes the netlist and placement edits on the final round's
 # database, takes the wires off the nets whose pins changed and writes the
@@ -43,11 +43,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # SRAM read clocks
 # ----------------------------------------------------------------------------
-# Read slack and advance of each SRAM's read clock, at the first corner.
-# The advance is measured as the clock latency check measures it: the
-# latest capture register of the read data against the read clock.
+# Read slack and advance of each SRAM's read clock before the edits, at the
+# first corner, as the clock latency check measures the advance: the latest
+# capture register of the read data against the read clock. The result is
+# judged after the trunk stage's extraction, since an estimate after the
+# edits would keep the old extraction of the nets that gain a load.
 set first_corner [lindex $::env(CORNERS) 0]
-proc read_clock_report {stage} {
+proc read_clock_report {} {
   set sinks [lindex [clock_network::walk [get_nets core_clk]] 1]
   foreach sink $sinks {
     set arrival([get_full_name [get_cells -of_objects $sink]]) [get_property $sink arrival_max_rise]
@@ -65,30 +67,16 @@ proc read_clock_report {stage} {
       }
     }
     set clock [get_pins -of_objects $sram -filter "lib_pin_name == B_CLK"]
-    utl::info FLW 931 [format "SRAM leaves, %s: %s read slack %.3f ns, read clock at %.3f ns, advance %.3f ns" \
-      $stage [get_full_name $sram] $slack [get_property $clock arrival_max_rise] \
+    utl::info FLW 931 [format "SRAM leaves: %s read slack %.3f ns, read clock at %.3f ns, advance %.3f ns" \
+      [get_full_name $sram] $slack [get_property $clock arrival_max_rise] \
       [expr {$latest - [get_property $clock arrival_max_rise]}]]
   }
 }
-read_clock_report before
+read_clock_report
 
 # ----------------------------------------------------------------------------
 # Leaf drivers
 # ----------------------------------------------------------------------------
-# Just outside the SRAM's halo, level with the pin, in database units
-proc leaf_site {iterm master} {
-  set box [[$iterm getInst] getBBox]
-  set pin [$iterm getBBox]
-  set x   [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {([$pin yMin] + [$pin yMax]) / 2 - [$box yMin] < [$box yMax] - ([$pin yMin] + [$pin yMax]) / 2} {
-    set y [expr {[$box yMin] - 12 * $dbu - [$master getHeight]}]
-  } else {
-    set y [expr {[$box yMax] + 12 * $dbu}]
-  }
-  return [list $x $y]
-}
-
 set trunk_nets [dict create]
 foreach entry [lindex [clock_network::walk [get_nets core_clk]] 0] {
   lassign $entry net kind
@@ -137,8 +125,9 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
     }
     lassign $copy feed chain
 
-    # Copies of the chain side by side beside the SRAM, every net between
-    # them a trunk at the double width rule, the last one's output the leaf
+    # Each copy beside its original, so that the nets above keep their
+    # timing but for one more load; every net between the copies is a trunk
+    # at the double width rule, and the last copy's output is the leaf
     set iterm   [sta::sta_to_db_pin $pin]
     set input   [sta::sta_to_db_net $feed]
     set masters {}
@@ -147,7 +136,7 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
       set master [$original getMaster]
       set name   clock_sram_leaf_${leaves}_$stage
       set inst   [odb::dbInst_create $block $master $name]
-      $inst setLocation {*}[leaf_site $iterm $master]
+      $inst setLocation {*}[$original getLocation]
       $inst setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${name}_out]
       $output setSigType CLOCK
@@ -198,22 +187,6 @@ foreach {inst status} $statuses {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Timing with the new buffers
-# ----------------------------------------------------------------------------
-# Placement estimates for the changed nets, the extraction for the rest
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer Metal4
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $leaf_dir/6_0_$corner.spef
-}
-read_clock_report after
-foreach corner $::env(CORNERS) {
-  utl::info FLW 934 [format "SRAM leaves, %s: setup WNS %.3f ns, hold WNS %.3f ns (estimate)" \
-    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
 
 # ----------------------------------------------------------------------------
 # Result
