@@ -8,10 +8,11 @@
 # the tree. That net is a trunk and must run at twice minimum width up to the
 # pin, which the SRAM's pin pitch does not allow. Each SRAM clock pin on a
 # trunk net therefore gets a driver of its own: a copy of the pin's present
-# driver, placed beside it and fed from the net ahead of it. Where that net
-# already drives the fanout limit, the copies go one level further up, a copy
-# of each buffer on the way. The pin keeps about its arrival, and the nets
-# above gain one load each. The pin's new net is a leaf.
+# driver, placed beside it and fed from the net ahead of it, so that the pin
+# keeps about its arrival and that net gains one load. Where that net already
+# drives the fanout limit, the copy is fed from the pin's own net, one buffer
+# later. A copy further up the tree would load a net that clocks another
+# SRAM's read registers (run 29). The pin's new net is a leaf.
 #
 # This session makes the netlist and placement edits on the final round's
 # database, takes the wires off the nets whose pins changed and writes the
@@ -85,25 +86,20 @@ foreach entry [lindex [clock_network::walk [get_nets core_clk]] 0] {
   }
 }
 
-# The chain of tree buffers above the pin, from its driver up to the first
-# net with room for one more load (Liberty's fanout limit of 8), which
-# feeds the copies
+# The net that feeds the pin's new driver, with the driver to copy: the net
+# ahead of the pin's driver, where it has room for one more load (Liberty's
+# fanout limit of 8), or else the pin's own net
 proc copy_chain {net fanout_limit} {
-  set chain {}
-  while {1} {
-    set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
-      return {}
-    }
-    set chain [linsert $chain 0 [sta::sta_to_db_inst $driver_cell]]
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
-    if {$net eq ""} {
-      return {}
-    }
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $fanout_limit} {
-      return [list $net $chain]
-    }
+  set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+    return {}
   }
+  set chain [list [sta::sta_to_db_inst $driver_cell]]
+  set upper [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+  if {$upper ne "" && [llength [get_pins -of_objects $upper -filter "direction == input"]] < $fanout_limit} {
+    return [list $upper $chain]
+  }
+  return [list $net $chain]
 }
 
 set fanout_limit 8
