@@ -7,12 +7,13 @@
 # (eco.tcl, SRAM read clock advance), onto a net that also feeds buffers of
 # the tree. That net is a trunk and must run at twice minimum width up to the
 # pin, which the SRAM's pin pitch does not allow. Each SRAM clock pin on a
-# trunk net therefore gets a driver of its own: a copy of the pin's present
-# driver, placed beside it and fed from the net ahead of it, so that the pin
-# keeps about its arrival and that net gains one load. Where that net already
-# drives the fanout limit, the copy is fed from the pin's own net, one buffer
-# later. A copy further up the tree would load a net that clocks another
-# SRAM's read registers (run 29). The pin's new net is a leaf.
+# trunk net therefore gets a driver of its own, placed beside the pin's
+# present driver and fed from the net ahead of it. Where that net already
+# drives the fanout limit, the new drivers start one level further up, one
+# beside each buffer on the way. They are buf_4s, whose input loads the nets
+# above with a fifth of a buf_16's: each of those nets also clocks other
+# registers, and a buf_16 on clock_tap_h23_1_out made that tap's tree 23 ps
+# later (run 29). The pin keeps about its arrival. Its new net is a leaf.
 #
 # This session makes the netlist and placement edits on the final round's
 # database, takes the wires off the nets whose pins changed and writes the
@@ -86,23 +87,29 @@ foreach entry [lindex [clock_network::walk [get_nets core_clk]] 0] {
   }
 }
 
-# The net that feeds the pin's new driver, with the driver to copy: the net
-# ahead of the pin's driver, where it has room for one more load (Liberty's
-# fanout limit of 8), or else the pin's own net
-proc copy_chain {net fanout_limit} {
-  set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
-    return {}
+# The chain of tree buffers above the pin, from its driver up to the first
+# net with room for one more load (Liberty's fanout limit of 8), which
+# feeds the new drivers
+proc buffer_chain {net fanout_limit} {
+  set chain {}
+  while {1} {
+    set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+      return {}
+    }
+    set chain [linsert $chain 0 [sta::sta_to_db_inst $driver_cell]]
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+    if {$net eq ""} {
+      return {}
+    }
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $fanout_limit} {
+      return [list $net $chain]
+    }
   }
-  set chain [list [sta::sta_to_db_inst $driver_cell]]
-  set upper [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
-  if {$upper ne "" && [llength [get_pins -of_objects $upper -filter "direction == input"]] < $fanout_limit} {
-    return [list $upper $chain]
-  }
-  return [list $net $chain]
 }
 
 set fanout_limit 8
+set leaf_cell    sg13g2_buf_4
 set double_width [$block findNonDefaultRule clock_double_width]
 if {$double_width eq "NULL"} {
   utl::error FLW 930 "SRAM leaves: no non-default rule clock_double_width"
@@ -115,21 +122,20 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
     if {$net eq "" || ![dict exists $trunk_nets [get_full_name $net]]} {
       continue
     }
-    set copy [copy_chain $net $fanout_limit]
-    if {$copy eq ""} {
+    set found [buffer_chain $net $fanout_limit]
+    if {$found eq ""} {
       utl::error FLW 935 "SRAM leaves: no chain of tree buffers above [get_full_name $pin]"
     }
-    lassign $copy feed chain
+    lassign $found feed chain
 
-    # Each copy beside its original, so that the nets above keep their
-    # timing but for one more load; every net between the copies is a trunk
-    # at the double width rule, and the last copy's output is the leaf
+    # Each new driver beside the buffer it stands for; every net between
+    # them is a trunk at the double width rule, and the last one's output is
+    # the leaf
     set iterm   [sta::sta_to_db_pin $pin]
     set input   [sta::sta_to_db_net $feed]
-    set masters {}
+    set master  [[ord::get_db] findMaster $leaf_cell]
     set stage   0
     foreach original $chain {
-      set master [$original getMaster]
       set name   clock_sram_leaf_${leaves}_$stage
       set inst   [odb::dbInst_create $block $master $name]
       $inst setLocation {*}[$original getLocation]
@@ -148,7 +154,6 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
       }
       dict set changed [$input getName] $input
       dict set changed [$output getName] $output
-      lappend masters [$master getName]
       set input $output
       incr stage
     }
@@ -156,7 +161,7 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
     $iterm disconnect
     $iterm connect $input
     utl::info FLW 932 "SRAM leaves: [get_full_name $pin] was on trunk net [get_full_name $net], now on [$input getName],\
-      fed from [get_full_name $feed] through [join $masters ", "]"
+      fed from [get_full_name $feed] through [llength $chain] $leaf_cell"
     incr leaves
   }
 }
