@@ -7,13 +7,13 @@
 # (eco.tcl, SRAM read clock advance), onto a net that also feeds buffers of
 # the tree. That net is a trunk and must run at twice minimum width up to the
 # pin, which the SRAM's pin pitch does not allow. Each SRAM clock pin on a
-# trunk net therefore gets a driver of its own, placed beside the pin's
-# present driver and fed from the net ahead of it. Where that net already
-# drives the fanout limit, the new drivers start one level further up, one
-# beside each buffer on the way. They are buf_4s, whose input loads the nets
-# above with a fifth of a buf_16's: each of those nets also clocks other
-# registers, and a buf_16 on clock_tap_h23_1_out made that tap's tree 23 ps
-# later (run 29). The pin keeps about its arrival. Its new net is a leaf.
+# trunk net therefore gets a driver of its own: a copy of the pin's present
+# driver, placed beside it and fed from the net ahead of it, so that the pin
+# keeps about its arrival and that net gains one load. Where that net already
+# drives the fanout limit, the copy is fed from the pin's own net, one buffer
+# later: copies further up the tree (run 29) loaded a tap's net, and the
+# later tree below it took another SRAM's clock advance past its limit. The
+# pin's new net is a leaf.
 #
 # This session makes the netlist and placement edits on the final round's
 # database, takes the wires off the nets whose pins changed and writes the
@@ -87,33 +87,10 @@ foreach entry [lindex [clock_network::walk [get_nets core_clk]] 0] {
   }
 }
 
-# The chain of tree buffers above the pin, from its driver up to the first
-# net with room for one more load (Liberty's fanout limit of 8), which
-# feeds the new drivers
-proc buffer_chain {net fanout_limit} {
-  set chain {}
-  while {1} {
-    set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
-      return {}
-    }
-    set chain [linsert $chain 0 [sta::sta_to_db_inst $driver_cell]]
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
-    if {$net eq ""} {
-      return {}
-    }
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < $fanout_limit} {
-      return [list $net $chain]
-    }
-  }
-}
-
+# The net that feeds the pin's new driver: the net ahead of the pin's
+# driver, where it has room for one more load (Liberty's fanout limit of 8),
+# or else the pin's own net
 set fanout_limit 8
-set leaf_cell    sg13g2_buf_4
-set double_width [$block findNonDefaultRule clock_double_width]
-if {$double_width eq "NULL"} {
-  utl::error FLW 930 "SRAM leaves: no non-default rule clock_double_width"
-}
 set changed [dict create]
 set leaves  0
 foreach sram [get_cells -filter "ref_name =~ RM_*"] {
@@ -122,46 +99,35 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
     if {$net eq "" || ![dict exists $trunk_nets [get_full_name $net]]} {
       continue
     }
-    set found [buffer_chain $net $fanout_limit]
-    if {$found eq ""} {
-      utl::error FLW 935 "SRAM leaves: no chain of tree buffers above [get_full_name $pin]"
+    set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+      utl::error FLW 935 "SRAM leaves: [get_full_name $pin] is not driven by a tree buffer"
     }
-    lassign $found feed chain
+    set feed  $net
+    set upper [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+    if {$upper ne "" && [llength [get_pins -of_objects $upper -filter "direction == input"]] < $fanout_limit} {
+      set feed $upper
+    }
 
-    # Each new driver beside the buffer it stands for; every net between
-    # them is a trunk at the double width rule, and the last one's output is
-    # the leaf
-    set iterm   [sta::sta_to_db_pin $pin]
-    set input   [sta::sta_to_db_net $feed]
-    set master  [[ord::get_db] findMaster $leaf_cell]
-    set stage   0
-    foreach original $chain {
-      set name   clock_sram_leaf_${leaves}_$stage
-      set inst   [odb::dbInst_create $block $master $name]
-      $inst setLocation {*}[$original getLocation]
-      $inst setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_out]
-      $output setSigType CLOCK
-      if {$stage < [llength $chain] - 1} {
-        $output setNonDefaultRule $double_width
-      }
-      foreach buffer_pin [$inst getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-          $buffer_pin connect $input
-        } elseif {[$buffer_pin isOutputSignal]} {
-          $buffer_pin connect $output
-        }
-      }
-      dict set changed [$input getName] $input
-      dict set changed [$output getName] $output
-      set input $output
-      incr stage
-    }
-    dict set changed [[$iterm getNet] getName] [$iterm getNet]
+    # A copy of the driver beside it
+    set original [sta::sta_to_db_inst $driver_cell]
+    set name     clock_sram_leaf_$leaves
+    set inst     [odb::dbInst_create $block [$original getMaster] $name]
+    $inst setLocation {*}[$original getLocation]
+    $inst setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block ${name}_out]
+    $leaf_net setSigType CLOCK
+    [$inst findITerm A] connect [sta::sta_to_db_net $feed]
+    [$inst findITerm X] connect $leaf_net
+
+    set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
-    $iterm connect $input
-    utl::info FLW 932 "SRAM leaves: [get_full_name $pin] was on trunk net [get_full_name $net], now on [$input getName],\
-      fed from [get_full_name $feed] through [llength $chain] $leaf_cell"
+    $iterm connect $leaf_net
+    foreach changed_net [list [sta::sta_to_db_net $net] [sta::sta_to_db_net $feed] $leaf_net] {
+      dict set changed [$changed_net getName] $changed_net
+    }
+    utl::info FLW 932 "SRAM leaves: [get_full_name $pin] was on trunk net [get_full_name $net], now on ${name}_out,\
+      fed from [get_full_name $feed] by a copy of [get_full_name $driver_cell]"
     incr leaves
   }
 }
