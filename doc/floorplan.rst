@@ -389,7 +389,7 @@ that it names, as listed below.
    ============================ ==================================== ============
 
 10. Repair on the routed database
-================================
+=================================
 
 The flow's repairs before routing judge wires by global-route estimates,
 which on run 6 read 20% less capacitance than the extraction on nets of over
@@ -571,8 +571,8 @@ below gives the global densities that the kit's density rules print for run
    Metal5     10.09%      40.41%     40.41%     35 to 60%
    ========== =========== ========== ========== ============
 
-Run 22, with the two-pass trunk stage, gave the same densities to the
-hundredth of a point. Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
+Runs 22 and 33, with the two-pass trunk stage (and in run 33 the leaf
+stage), gave the same densities to the hundredth of a point. Activ meets its minimum by 0.04 points. About 2.4 mm2 of the rows are filler
 cells with almost no Activ, and only 0.31 mm2 of the core lies outside every
 cell outline, so a change to the rows or the border can take it under 35%.
 The cure is more Activ in the rows, such as decap cells placed before
@@ -609,7 +609,7 @@ after the trunk stage (runs 19 to 21).
    2.0 / 1.0 um on Metal5 (run 21)
    =================================== ============ ================================
 
-Run 22 gave the same bound, +0.009 ns. Floating fill couples less than
+Runs 22 and 33 gave the same bound, +0.009 ns. Floating fill couples less than
 grounded fill, so with run 21's clearances the fill costs at most 0.033 ns
 of setup at slow and setup with fill is met
 by this bound. The bound rests on the flow's extraction rules, which model
@@ -637,11 +637,12 @@ which makes that net a trunk. The leaf stage (``make leaf``, variant
 ``leaf``, ``flow/sram_leaves.tcl``) gives each SRAM clock pin that is left on
 a trunk net a driver of its own: a copy of the pin's present driver, fed
 from the net ahead of it, placed beside the original and legalized with
-every other cell locked. Where that net already has 8 loads (the fanout
-limit), the copies start one level further up, a copy of each buffer on the
-way, and the nets between them take the double width rule. The pin keeps
-about its arrival, and each net above gains only one load, which keeps the
-other SRAMs' clock advance. The changed nets are routed in
+every other cell locked. The pin keeps about its arrival, and the net ahead
+gains one load. Where that net already has 8 loads (the fanout limit), the
+copy is fed from the pin's own net, one buffer later. Copies further up the
+tree would load a tap's net, and every register below that tap would be
+clocked later, which moves other SRAMs' clock advance (runs 27 and 29:
+0.304 ns against the limit of 0.3 ns). The changed nets are routed in
 a session of their own with every other wire held as special wiring
 (``flow/route_held.tcl``), as in the trunk stage below, and their wires are
 laid into the edited database by name, with their non-default rule

@@ -65,3 +65,16 @@ the core; the deck's longest reach is 20 um (LU.a), and the shifted grid of
 the exploratory run, as far as it went, found nothing new. A real marker that a cut also
 distorted could be lost at a core's edge. The extra rules are not part of
 the sign-off verdict.
+
+4. The extra rules in sign-off 1.6d
+===================================
+
+Sign-off 1.6d splits the kit's extra rules into six parts and runs some
+distance checks on tiles. It was tried once more on run 22's filled GDS,
+with ``extra_rules = true`` in a scratch copy of ``signoff/stch.toml`` and
+``signoff run signoff/stch.toml --only drc -j 4``. The main parts (back
+end, front end), the wells and density parts and four of the extra parts
+finished within 35 minutes, each with no marker. The remaining front-end part (179 rules, from NW.a on) and
+the latch-up part (LU.c and LU.c1) each ran flat on one KLayout process and
+had not finished after 2 h 26 min, when the run was stopped. The
+configuration therefore keeps ``extra_rules = false``.

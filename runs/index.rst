@@ -19,7 +19,7 @@ The DRC count is the router's; the first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
 11). ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/stch.toml --record``), not by hand; the committed
-file is that of run 22's whole run.
+file is that of run 33's whole run.
 
 .. table:: Runs
 
@@ -50,4 +50,14 @@ file is that of run 22's whole run.
    22 trunk_widths   trunk, fill   +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,628
    23 trunk_widths   trunk         -            -           -             0        -          30,523 -
    24 extra_drc      extra DRC     -            -           -             -        0 (extra)  30,523 -
+   25 sram_leaves    sign-off fail -            -           -             0        0 (s/o)    30,523 -
+   26 sram_leaves    trunk         -            -           -             0        -          30,523 -
+   27 sram_leaves    sign-off      +0.042 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,900
+   28 sram_leaves    trunk         -            -           -             0        -          30,523 -
+   29 sram_leaves    trunk, fill   -            -           -             0        -          30,523 -
+   30 sram_leaves    trunk         -            -           -             0        -          30,523 -
+   31 sram_leaves    trunk         -            -           -             0        -          30,523 -
+   32 sram_leaves    leaf          -            -           -             -        4 (router) 30,523 -
+   33 sram_leaves    sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
+   34 sram_leaves    trunk         -            -           -             0        -          30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

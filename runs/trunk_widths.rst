@@ -327,17 +327,13 @@ netlist byte for byte, the SPEF but for its date line, and the GDS with
 identical geometry (KLayout's layout comparison; the record dates differ).
 Nothing after the stage was run on it.
 
-8. Open
-=======
+8. Open after run 22
+====================
 
-The trunk rule is still not met at 5 shapes (``signoff/pending``). Four are
-the last 0.54 to 0.56 um of wire into SRAM clock pins, where the macro's pin pitch
-leaves no room for a wire twice minimum width; one is a 2.52 um segment
-whose neighbour cannot be moved. Closing the first kind needs a leaf driver
-between each SRAM clock tap and its SRAM, which delays those SRAMs' clocks
-by one buffer. Their read paths are the tightest there: a one-off OpenSTA
-report of run 22's database at slow, with the flow's extraction (without
-sign-off's 12% capacitance scaling) and the functional constraints, gave
-0.16 to 0.20 ns of setup slack from the four SRAMs to their read registers,
-so the tree's SRAM taps would have to move earlier with it. The second kind
-needs that neighbour's pin reached from elsewhere.
+Run 22 left the trunk rule unmet at 5 shapes (``signoff/pending`` of that
+commit). Four were the last 0.54 to 0.56 um of wire into SRAM clock pins,
+where the macro's pin pitch leaves no room for a wire twice minimum width,
+and one was a 2.52 um segment whose two neighbours stood on opposite sides
+at its two ends. Both are closed in runs 25 to 34 (run record, SRAM clock
+leaves): the SRAM clock pins moved to leaf nets of their own (the leaf
+stage), and the segment took a stepped widening.
