@@ -373,6 +373,8 @@ the same reliability rule as the supply. Leaves drive at most 8 loads, the
 Liberty fanout limit. The targets are 3.0 ns insertion and 0.6 ns skew at
 every corner. The SRAM read path is the critical one, so SRAM clock pins may
 arrive early against their capture registers, by no more than 0.3 ns.
+Every SRAM clock pin hangs on a leaf net, because the macro's pin pitch
+leaves no room for a wire twice the minimum width.
 ``ring_clk`` has its own small tree in the band.
 
 The estimated insertion at the slow corner is 2.1 to 2.6 ns: a path of
