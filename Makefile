@@ -186,6 +186,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 # changed nets are routed with every other wire held (flow/route_held.tcl),
 # and their wires are laid into the edited database (flow/splice_wires.tcl).
 LEAF_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/leaf
+
+# The detailed router's result depends on its thread count. The leaf and
+# trunk stages of the hand-off (runs 33 and 34) ran on 4 threads, so these
+# stages keep 4 whatever NUM_CORES is; the stages before them repeat run 15
+# exactly with NUM_CORES=8 (run 16).
+ROUTE_THREADS = 4
 LEAF_LOGS     = $(WORK_HOME)/logs/ihp-sg13g2/stch/leaf
 ROUTE_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -206,11 +212,11 @@ $(LEAF_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds flow/sram_leaves.tcl flo
 	test -s $(LEAF_RESULTS)/6_0_edit.odb
 	HELD_LEFS="$(ROUTE_LEFS)" HELD_DEF=$(LEAF_RESULTS)/6_0_edit.def HELD_NETS=$(LEAF_RESULTS)/leaf_nets.txt \
 	  HELD_WIRES=$(LEAF_RESULTS)/leaf_wires.txt HELD_DIR=$(LEAF_RESULTS)/held \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/route_held.tcl > $(LEAF_LOGS)/6_0_route.log 2>&1 \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/route_held.tcl > $(LEAF_LOGS)/6_0_route.log 2>&1 \
 	  || { tail -n 20 $(LEAF_LOGS)/6_0_route.log; exit 1; }
 	grep -h "route_held" $(LEAF_LOGS)/6_0_route.log
 	SPLICE_DB_IN=$(LEAF_RESULTS)/6_0_edit.odb SPLICE_WIRES=$(LEAF_RESULTS)/leaf_wires.txt SPLICE_DB_OUT=$@.new \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/splice_wires.tcl > $(LEAF_LOGS)/6_0_splice.log 2>&1 \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/splice_wires.tcl > $(LEAF_LOGS)/6_0_splice.log 2>&1 \
 	  || { tail -n 20 $(LEAF_LOGS)/6_0_splice.log; exit 1; }
 	grep -h "splice_wires" $(LEAF_LOGS)/6_0_splice.log
 	cp $(ECO_RESULTS)/6_final.sdc $(LEAF_RESULTS)/6_final.sdc
@@ -233,7 +239,7 @@ trunk: leaf
 	$(MAKE) --no-print-directory $(TRUNK_RESULTS)/6_final.gds
 
 TRUNK_LOGS  = $(WORK_HOME)/logs/ihp-sg13g2/stch/trunk
-TRUNK_WIDEN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/widen_tapers.tcl
+TRUNK_WIDEN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/widen_tapers.tcl
 TRUNK_CLEAR_ROUNDS     = 4
 TRUNK_CLEAR_ITERATIONS = 8
 
@@ -263,7 +269,7 @@ $(TRUNK_RESULTS)/6_final.gds: $(LEAF_RESULTS)/6_final.odb flow/widen_tapers.tcl 
 	    CLEAR_TARGETS=$(TRUNK_RESULTS)/widen_first/targets.txt CLEAR_FIXED=$(TRUNK_RESULTS)/widen_first/fixed.txt \
 	    CLEAR_EXTRA=$$previous/extra.txt CLEAR_DROP=$$previous/drop.txt CLEAR_END_ITERATION=$(TRUNK_CLEAR_ITERATIONS) \
 	    CLEAR_WIRES=$(TRUNK_RESULTS)/clear_wires.txt CLEAR_DIR=$(TRUNK_RESULTS)/clear/round$$round FLOW_DIR=$(CURDIR)/flow \
-	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/trunk_clear.tcl > $$log 2>&1 && break; \
+	    openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/trunk_clear.tcl > $$log 2>&1 && break; \
 	  grep -h "FLW-0915" $$log || { tail -n 20 $$log; exit 1; }; \
 	  test $$round -lt $(TRUNK_CLEAR_ROUNDS) || { echo "trunk_clear: markers after $$round rounds"; exit 1; }; \
 	  round=$$((round + 1)); \

@@ -43,8 +43,11 @@ stages, the fill, the views, the sign-off command whole with `--record` and
 the project's checks; run 34 ran both stages on run 16's database and gave
 the same files. `runs/signoff.csv` is from run 33's whole sign-off run, and
 every figure below is run 33's unless the row names another run. Commits
-after `04446e7` change no stage of the flow, only run records, documents,
-`signoff/pending`, `runs/signoff.csv`, the picture and this README. Each
+after `04446e7` change no stage of the flow: one pins the leaf and trunk
+stages to the 4 threads that runs 33 and 34 used, since the detailed
+router's result depends on the thread count; the others change run
+records, documents, `signoff/pending`, `runs/signoff.csv`, the picture and
+this README. Each
 run has a record in `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
@@ -145,7 +148,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
 | `make drc-extra` | the kit's extra DRC rules, which sign-off leaves out, flat on 7 x 5 windows of the filled GDS with a 30 um halo (`build/extra_drc/final/summary.json`); `make drc-extra-case` must fail on a narrow NWell |
 | `make sram-rule-case` | the BIST run on an RTL copy with one SRAM function enable stuck at 1, which must fail the SRAM enable rule |
-| `make signoff` | every stage to GDS from a clean checkout, the views, the sign-off command and, beside it, the project's checks (clock tree, final layout, scan shift, four-state), then supply electromigration and the kit's extra DRC rules |
+| `make signoff NUM_CORES=8` | every stage to GDS from a clean checkout (8 threads repeat run 15's stages exactly, and the leaf and trunk stages always run on 4), the views, the sign-off command and, beside it, the project's checks (clock tree, final layout, scan shift, four-state), then supply electromigration and the kit's extra DRC rules |
 
 ## Layout of the repository
 
