@@ -78,3 +78,13 @@ finished within 35 minutes, each with no marker. The remaining front-end part (1
 the latch-up part (LU.c and LU.c1) each ran flat on one KLayout process and
 had not finished after 2 h 26 min, when the run was stopped. The
 configuration therefore keeps ``extra_rules = false``.
+
+5. Run 35: the hand-off
+=======================
+
+Run 35 ran ``make drc-extra`` of commit ``04446e7`` on run 33's filled GDS
+(the hand-off, with the leaf and trunk stages), with 4 workers beside other
+runs. All 35 windows finished with all 272 rules, and no window's core held
+a marker, in 100 minutes::
+
+   extra_drc windows 35  halo 30 um  rules 272  markers 0  pass

@@ -60,4 +60,5 @@ file is that of run 33's whole run.
    32 sram_leaves    leaf          -            -           -             -        4 (router) 30,523 -
    33 sram_leaves    sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
    34 sram_leaves    trunk         -            -           -             0        -          30,523 -
+   35 extra_drc      extra DRC     -            -           -             -        0 (extra)  30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

@@ -69,7 +69,7 @@ run has a record in `runs/`; `signoff/pending` lists what is open.
 | Trunk width | 2x minimum above leaves | 2.00 times minimum at the narrowest; 0 narrow segments, 0 pin tapers on 982 trunk nets (run 22: 5 pin tapers; before the trunk stage: 1 narrow segment, 116 narrow patches and 4,650 pin tapers) | `make check-trunk-width`, run 33 |
 | Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 33 sign-off |
 | DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS | run 33 sign-off |
-| DRC, the kit's extra rules (outside sign-off) | 0 | 0 markers, all 272 rules, 35 flat windows with a 30 um halo, see below | `make drc-extra`, run 24 |
+| DRC, the kit's extra rules (outside sign-off) | 0 | 0 markers, all 272 rules, 35 flat windows with a 30 um halo, see below | `make drc-extra`, run 35 on run 33's GDS |
 | Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 33 sign-off |
 | Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.018 ns without fill | `make fill-timing`, run 33 |
 | Power at the full-occupancy workload | | 310.43 mW at typical | run 33 sign-off |
@@ -93,7 +93,8 @@ so **the sign-off verdict does not cover the kit's extra rules**. Outside
 sign-off, `make drc-extra` runs the kit's full deck unchanged and flat on
 7 x 5 windows of the filled GDS, each with a 30 um halo, and counts a
 marker for the window whose core holds it: on run 22 all 272 rules finished
-in every window with no marker (run 24). The windows are
+in every window with no marker (run 24), and so they did on run 33 (run
+35). The windows are
 not one flat run of the whole block; the record says where they can differ.
 The main rules passed with no marker on run 11 in the first whole sign-off
 run that finished (`runs/whole_signoff.rst`, 21 minutes in all), and on
@@ -118,9 +119,14 @@ repeats run 15 exactly (run 16) and the last two stages repeated on it
 (run 34), and CI.
 
 What is open: the kit's extra DRC rules, which ran only outside sign-off,
-by windows. No single `make signoff` from an empty build folder has run
+by windows (run 35). No single `make signoff` from an empty build folder has run
 through all stages to the verdict in one go: it takes about 9 hours, more
-than a working session, and runs 16 and 34 cover it in two parts. Flat
+than a working session, and runs 16 and 34 cover it in two parts. Run 36,
+`make signoff NUM_CORES=8` from an empty build folder at commit `4bcdd82`,
+gave run 16's synthesis netlist and floorplan, placement and clock tree
+databases (same checksums) and was in the base variant's detailed routing
+when this README was last changed; make resumes it from the stage that is
+cut off. Flat
 timing across a hierarchy does not apply, because the block is one flat
 level. `signoff/pending` holds one row, on the locked cell limit.
 
