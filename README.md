@@ -26,6 +26,9 @@ own, and the trunk stage (`make trunk`), which widens the trunk wires at
 the pins, then metal and Activ fill, judged with the kit's density rules as
 well. The leaf stage costs `u_local_memory.g_slot[2]`'s read paths one
 buffer delay, so the block's setup slack is +0.018 ns (run 22: +0.042 ns).
+The verdict rests on stages run in two parts from an empty build folder
+(runs 16 and 34); one `make signoff` through every stage in a single run is
+still open, so the block is not yet signed off in that sense.
 The RTL is frozen at commit `d876bab` with the pin order of
 `flow/pin_order.txt` (integration notes, RTL freeze).
 
