@@ -127,9 +127,9 @@ through all stages to the verdict in one go: it takes about 9 hours, more
 than a working session, and runs 16 and 34 cover it in two parts. Run 36,
 `make signoff NUM_CORES=8` from an empty build folder at commit `4bcdd82`,
 gave run 16's synthesis netlist and floorplan, placement and clock tree
-databases (same checksums) and was in the base variant's detailed routing
-when this README was last changed; make resumes it from the stage that is
-cut off. Flat
+databases (same checksums) and the base variant's final netlist and SPEF
+(but for its date line), and was starting the repair rounds when this
+README was last changed; make resumes it from the stage that is cut off. Flat
 timing across a hierarchy does not apply, because the block is one flat
 level. `signoff/pending` holds one row, on the locked cell limit.
 
