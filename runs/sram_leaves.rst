@@ -158,7 +158,7 @@ with ``--record`` and the project's checks. The leaf stage took 3 minutes on
                                                                     ``clock_tap_h4_3_out``
    ============================= ================================== ===================================
 
-The trunk stage's first pass widened 3,242 tapered paths centred, 299
+The trunk stage's first pass widened 3,235 tapered paths centred, 298
 one-sided and one stepped (the segment of
 ``clock_pad_u_control_u_core_control_u_apply_gate_u_cell_212771``), and
 listed 5 paths and 3 patches as targets naming 13 signal nets. Three
