@@ -113,7 +113,8 @@ the tree: copies of ``clkbuf_0_clock_tap_h23_1_out`` and
 ``clkbuf_3_0_0_clock_tap_h23_1_out`` fed from ``clock_tap_h23_1_out``.
 
 Run 27's sign-off passed (28 checks, setup +0.042 ns, hold +0.054 ns), but
-the project's clock latency check failed::
+the project's clock latency check failed, where the leaf stage's own
+estimate after its edits had read 0.295 ns::
 
    clock_latency slow/func  sram     advance 0.305 ns at u_left_memory.g_slot[2].u_sram.u_macro  FAIL
 
