@@ -61,4 +61,5 @@ file is that of run 33's whole run.
    33 sram_leaves    sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
    34 sram_leaves    trunk         -            -           -             0        -          30,523 -
    35 extra_drc      extra DRC     -            -           -             -        0 (extra)  30,523 -
+   36 single_rebuild sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============

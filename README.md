@@ -26,9 +26,16 @@ own, and the trunk stage (`make trunk`), which widens the trunk wires at
 the pins, then metal and Activ fill, judged with the kit's density rules as
 well. The leaf stage costs `u_local_memory.g_slot[2]`'s read paths one
 buffer delay, so the block's setup slack is +0.018 ns (run 22: +0.042 ns).
-The verdict rests on stages run in two parts from an empty build folder
-(runs 16 and 34); one `make signoff` through every stage in a single run is
-still open, so the block is not yet signed off in that sense.
+Run 36 (`runs/single_rebuild.rst`), one `make signoff NUM_CORES=8` from an
+empty build folder at commit `4bcdd82`, resumed once with the same command
+after a session's end, rebuilt run 33's hand-off database byte for byte
+(same checksums of the database, DEF, netlist and constraints, the same
+SPEF but for its date line), the same filled GDS geometry and the same
+timing and abstract views, passed every project check beside the sign-off
+command with run 33's figures, and gave SIGNOFF PASS (29 checks, the record
+check against run 33's figures included). Its last steps, supply
+electromigration and the kit's extra DRC rules, had not ended when the
+session ended, so that `make signoff` has not yet returned its status.
 The RTL is frozen at commit `d876bab` with the pin order of
 `flow/pin_order.txt` (integration notes, RTL freeze).
 
@@ -122,14 +129,11 @@ repeats run 15 exactly (run 16) and the last two stages repeated on it
 (run 34), and CI.
 
 What is open: the kit's extra DRC rules, which ran only outside sign-off,
-by windows (run 35). No single `make signoff` from an empty build folder has run
-through all stages to the verdict in one go: it takes about 9 hours, more
-than a working session, and runs 16 and 34 cover it in two parts. Run 36,
-`make signoff NUM_CORES=8` from an empty build folder at commit `4bcdd82`,
-gave run 16's synthesis netlist and floorplan, placement and clock tree
-databases (same checksums) and the base variant's final netlist and SPEF
-(but for its date line), and was starting the repair rounds when this
-README was last changed; make resumes it from the stage that is cut off. Flat
+by windows (run 35). Run 36's `make signoff` from an empty build folder reached SIGNOFF PASS
+and every project check beside it, but its last steps (supply
+electromigration and the kit's extra DRC rules by windows) were stopped by
+the session's end; make resumes them with the same command in the same
+folder. Flat
 timing across a hierarchy does not apply, because the block is one flat
 level. `signoff/pending` holds one row, on the locked cell limit.
 
