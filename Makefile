@@ -354,6 +354,8 @@ drc-extra-case:
 # the clock port's driver into every arc (55 ps of clock-to-output at slow),
 # which the chip's own clock tree replaces.
 VIEW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/views
+CLOCK_PORTS   = core_clk ring_clk
+LEF_ANTENNA   = openroad -python -exit -no_splash flow/views/lef_antenna.py
 
 views: trunk fill
 	mkdir -p $(VIEWS) $(VIEW_RESULTS)
@@ -365,13 +367,37 @@ views: trunk fill
 	  $(ORFS) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner || exit 1; \
 	  cp $(VIEW_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
 	done
-	cp $(VIEW_RESULTS)/stch.lef       $(VIEWS)/stch.lef
+	LEF_ANTENNA_DB=$(VIEW_RESULTS)/6_final.odb LEF_ANTENNA_IN=$(VIEW_RESULTS)/stch.lef LEF_ANTENNA_OUT=$(VIEWS)/stch.lef \
+	  LEF_ANTENNA_CLOCKS="$(CLOCK_PORTS)" $(LEF_ANTENNA) > $(VIEW_RESULTS)/lef_antenna.log 2>&1 \
+	  || { cat $(VIEW_RESULTS)/lef_antenna.log; rm -f $(VIEWS)/stch.lef; exit 1; }
+	grep "^lef_antenna" $(VIEW_RESULTS)/lef_antenna.log
 	cp $(FINAL_RESULTS)/6_final_fill.gds $(VIEWS)/stch.gds
 	cp $(FINAL_RESULTS)/6_final.v       $(VIEWS)/stch.v
 	cp $(FINAL_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
 	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
 	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
+
+# The abstract's antenna entries (flow/views/lef_antenna.py). Every case
+# damages the abstract or the clock list and must stop the script with the
+# line that its expect line gives.
+.PHONY: views-lef-case
+views-lef-case:
+	@mkdir -p $(VIEW_RESULTS)/cases
+	@for case in tests/cases/lef_antenna/*.sed; do \
+	  clocks=$$(sed -n 's/^# clocks: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(VIEW_RESULTS)/stch.lef > $(VIEW_RESULTS)/cases/$$name.lef; \
+	  log=$(VIEW_RESULTS)/cases/$$name.log; \
+	  if LEF_ANTENNA_DB=$(VIEW_RESULTS)/6_final.odb LEF_ANTENNA_IN=$(VIEW_RESULTS)/cases/$$name.lef \
+	       LEF_ANTENNA_OUT=$(VIEW_RESULTS)/cases/$$name.out.lef LEF_ANTENNA_CLOCKS="$$clocks" $(LEF_ANTENNA) > $$log 2>&1; then \
+	    echo "$$case: lef_antenna passed a bad abstract"; exit 1; \
+	  fi; \
+	  grep -q "$$expect" $$log || { echo "$$case: no '$$expect' in $$log"; exit 1; }; \
+	  test ! -e $(VIEW_RESULTS)/cases/$$name.out.lef || { echo "$$case: an abstract was written"; exit 1; }; \
+	  echo "$$case: lef_antenna failed as expected"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Clock tree checks
@@ -570,7 +596,7 @@ check-supply-em-case:
 # The electromigration check follows the sign-off run, whose workload power
 # it reads, and the kit's extra DRC rules follow it too, for their 5 workers.
 SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
-                 scan-shift scan-shift-case four-state-final fill-timing
+                 scan-shift scan-shift-case four-state-final fill-timing views-lef-case
 SIGNOFF_AFTER  = check-supply-em check-supply-em-case drc-extra drc-extra-case
 
 signoff: views

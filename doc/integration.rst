@@ -29,7 +29,12 @@ repair stage and the SRAM clock leaf stage (``make leaf``), as listed below.
    =================== =========================================================
    ``stch.gds``        layout, streamed from the final database, with metal and
                        Activ fill
-   ``stch.lef``        abstract with pins on Metal4 and the supply taps
+   ``stch.lef``        abstract with pins on Metal4 and the supply taps; each
+                       signal pin carries its net's gate area, driver and diode
+                       diffusion area, and the block's own wire area per layer
+                       (``flow/views/lef_antenna.py``), so that the chip's
+                       antenna check sees the block's side of each net; the
+                       clock ports are marked ``USE CLOCK``
    ``stch_CORNER.lib`` timing view of each corner, each written in a session
                        with only that corner loaded, from the constraints
                        without their driving cells
@@ -38,6 +43,19 @@ repair stage and the SRAM clock leaf stage (``make leaf``), as listed below.
    ``stch_MODE.sdc``   constraints of the func and shift modes
    ``pin_order.txt``   north-edge pin order, slot by slot
    =================== =========================================================
+
+The abstract that ``write_abstract_lef`` gives has no antenna entries, so a
+chip's router would see no gate behind an input and no driver behind an
+output, and pass nets into the block that break the antenna rule in the GDS.
+``flow/views/lef_antenna.py`` adds them from the final database. The wire
+area sums the route segments of each layer, so where segments overlap it is
+counted twice, and vias are left out. The 102 reserved bits of the local
+words (bits 29:19 of slot 0 and 31:19 of slots 1 to 7), which the block
+ignores, connect to nothing inside it and carry no gate area. The script
+stops on a pin without a port, a port missing from the abstract, an input
+with wire but no gate, an output without a driver, or a missing clock port;
+``make views-lef-case`` damages the abstract three ways and requires each
+stop.
 
 3. Clocks and resets
 ====================
