@@ -344,6 +344,49 @@ drc-extra-case:
 	if [ $$status -eq 1 ]; then echo "drc-extra-case: the check fails on the narrow NWell, as it must"; \
 	else echo "drc-extra-case: the check gave exit status $$status on the narrow NWell"; exit 1; fi
 
+# The kit's antenna deck on the hand-off GDS (without fill, which joins no
+# net), as shipped and in the strict form of the sign-off tool's closing
+# notes, which credits a diffusion only once the metal that joins it is
+# there; both run at once, about 25 minutes each. Not part of make signoff:
+# the shipped deck marks one gate of run 33's layout (runs/antenna.rst).
+.PHONY: antenna-drc antenna-drc-case
+ANTENNA_DRC        = $(CURDIR)/build/antenna_drc
+KIT_DRC_DECKS      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_MAX = 220
+ANTENNA_DECKS      = $(MAKE) --no-print-directory antenna-decks-run
+
+antenna-drc: trunk
+	$(ANTENNA_DECKS) ANTENNA_GDS=$(FINAL_RESULTS)/6_final.gds ANTENNA_DIR=$(ANTENNA_DRC)/final
+
+antenna-drc-case:
+	rm -rf $(ANTENNA_DRC)/case
+	mkdir -p $(ANTENNA_DRC)/case
+	$(PYTHON_EXE) tests/cases/drc/antenna_case.py $(ANTENNA_DRC)/case/case.gds
+	@status=0; $(ANTENNA_DECKS) ANTENNA_GDS=$(ANTENNA_DRC)/case/case.gds ANTENNA_DIR=$(ANTENNA_DRC)/case/decks || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^antenna_decks: FAIL the kit's deck" $(ANTENNA_DRC)/case/decks/summary.txt \
+	   && grep -q "^antenna_decks: FAIL .* strict deck" $(ANTENNA_DRC)/case/decks/summary.txt; then \
+	  echo "antenna-drc-case: both decks mark the long Metal1 plate, as they must"; \
+	else echo "antenna-drc-case: the check did not fail on the long Metal1 plate"; exit 1; fi
+
+.PHONY: antenna-decks-run
+antenna-decks-run:
+	test -n "$(ANTENNA_GDS)" -a -n "$(ANTENNA_DIR)"
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc
+	@klayout -b -r $(KIT_DRC_DECKS)/antenna.drc -rd input=$(ANTENNA_GDS) -rd topcell=stch \
+	   -rd report=$(ANTENNA_DIR)/kit.lyrdb > $(ANTENNA_DIR)/kit.log 2>&1 & kit=$$!; \
+	 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=stch \
+	   -rd report=$(ANTENNA_DIR)/strict.lyrdb > $(ANTENNA_DIR)/strict.log 2>&1 & strict=$$!; \
+	 status=0; \
+	 wait $$kit || { echo "antenna-drc: the kit's deck stopped (see $(ANTENNA_DIR)/kit.log)"; status=2; }; \
+	 wait $$strict || { echo "antenna-drc: the strict deck stopped (see $(ANTENNA_DIR)/strict.log)"; status=2; }; \
+	 test $$status -eq 0 || exit $$status; \
+	 $(PYTHON_EXE) flow/checks/antenna_decks.py $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb $(ANTENNA_STRICT_MAX) \
+	   > $(ANTENNA_DIR)/summary.txt; status=$$?; cat $(ANTENNA_DIR)/summary.txt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -494,7 +537,7 @@ layout-image-final:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
-ci: bench mutants sram-rule-case drc-extra-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
+ci: bench mutants sram-rule-case drc-extra-case antenna-drc-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
