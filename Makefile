@@ -410,16 +410,23 @@ views: trunk fill
 	  $(ORFS) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner || exit 1; \
 	  cp $(VIEW_RESULTS)/stch_$$corner.lib $(VIEWS)/stch_$$corner.lib || exit 1; \
 	done
-	LEF_ANTENNA_DB=$(VIEW_RESULTS)/6_final.odb LEF_ANTENNA_IN=$(VIEW_RESULTS)/stch.lef LEF_ANTENNA_OUT=$(VIEWS)/stch.lef \
-	  LEF_ANTENNA_CLOCKS="$(CLOCK_PORTS)" $(LEF_ANTENNA) > $(VIEW_RESULTS)/lef_antenna.log 2>&1 \
-	  || { cat $(VIEW_RESULTS)/lef_antenna.log; rm -f $(VIEWS)/stch.lef; exit 1; }
-	grep "^lef_antenna" $(VIEW_RESULTS)/lef_antenna.log
+	$(MAKE) --no-print-directory views-lef
 	cp $(FINAL_RESULTS)/6_final_fill.gds $(VIEWS)/stch.gds
 	cp $(FINAL_RESULTS)/6_final.v       $(VIEWS)/stch.v
 	cp $(FINAL_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
 	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
 	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
+
+# The abstract with its antenna entries, from the abstract and database of
+# variant views
+.PHONY: views-lef
+views-lef:
+	mkdir -p $(VIEWS)
+	LEF_ANTENNA_DB=$(VIEW_RESULTS)/6_final.odb LEF_ANTENNA_IN=$(VIEW_RESULTS)/stch.lef LEF_ANTENNA_OUT=$(VIEWS)/stch.lef \
+	  LEF_ANTENNA_CLOCKS="$(CLOCK_PORTS)" $(LEF_ANTENNA) > $(VIEW_RESULTS)/lef_antenna.log 2>&1 \
+	  || { cat $(VIEW_RESULTS)/lef_antenna.log; rm -f $(VIEWS)/stch.lef; exit 1; }
+	grep "^lef_antenna" $(VIEW_RESULTS)/lef_antenna.log
 
 # The abstract's antenna entries (flow/views/lef_antenna.py). Every case
 # damages the abstract or the clock list and must stop the script with the
