@@ -15,7 +15,9 @@ ideal clocks before the clock tree. Area is the standard-cell area without
 the SRAMs. A dash marks a figure that the run did not reach. (s/o) marks a
 figure of the sign-off command, whose slow corner raises the nominal
 extraction's capacitance by 12%; the flow's own reports use it unscaled.
-The DRC count is the router's; the first whole sign-off run is recorded in
+The DRC count is the router's unless marked: (s/o) is the sign-off DRC,
+(extra) the kit's extra rules by windows, and run 37's the gates that the
+kit's antenna deck marks. The first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
 11). ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/stch.toml --record``), not by hand; the committed
@@ -62,4 +64,5 @@ file is that of run 33's whole run.
    34 sram_leaves    trunk         -            -           -             0        -          30,523 -
    35 extra_drc      extra DRC     -            -           -             -        0 (extra)  30,523 -
    36 single_rebuild sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
+   37 antenna        antenna deck  -            -           -             -        1 gate     30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============
