@@ -96,17 +96,27 @@ diode):
 
 .. table:: Marked gates
 
-   =============================== ========== ====== ====================================
-   Gate (by its position)          Kit deck   Strict Net
-   =============================== ========== ====== ====================================
-   ``hold13697/A``                 200.19     200.19 input port ``local_data[1]``, whose
-   (``sg13g2_dlygate4sd3_1``)                        only gate it is; no diode
-   ``u_match.select_local_``       not marked 200.66 ``u_match.compare_partner_energy[74]``,
-   ``address[85]`` ``SCD``                           whose diode joins above Metal3
-   inside the SRAM of              not marked 202.38 a data-in pin net of bit 27, about
-   ``u_left_memory.g_slot[0]``                       15 um from its pins; the driver
-                                                     joins above Metal2
-   =============================== ========== ====== ====================================
+   ================================ ========== ====== ==================================
+   Gate                             Kit deck   Strict Net, and check_antennas' reading
+   ================================ ========== ====== ==================================
+   ``hold13697/A``                  200.19     200.19 input port ``local_data[1]``, whose
+   (``sg13g2_dlygate4sd3_1``)                         only gate it is; no diode; 194.79
+                                                      up to Metal4
+   ``u_match.select_local_``        not marked 200.66 ``u_match.compare_partner_``
+   ``address[85]`` ``SCD``                            ``energy[74]``, whose diode joins
+   (``sg13g2_sdfrbpq_1``)                             above Metal3; 198.21 up to Metal3,
+                                                      passed by the diode's protection
+   inside the SRAM of               not marked 202.38 by position and ratio most likely
+   ``u_left_memory.g_slot[0]``,                       ``A_DIN[27]`` (``net7494``), whose
+   15 um from its bit 27 pins                         driver joins on Metal3; 181.68 up
+                                                      to Metal2 by the SRAM's LEF
+   ================================ ========== ====== ==================================
+
+The register's gate was found from the marker's position inside the cell
+and the partial ratios of each input net (``check_antennas -verbose``:
+0.65 at Metal2 and 197.56 at Metal3 in the deck against 0.65 and 197.56 for
+``SCD``); the SRAM's gate lies inside the SRAM's own layout, so its net is
+taken from the nearest pins and the ratio.
 
 Diagnosis of the one marker of the deck as shipped: ``check_antennas -net
 local_data[1] -verbose`` on the same database gives cumulative ratios of
