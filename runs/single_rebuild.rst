@@ -11,11 +11,19 @@ Run 36: ``make signoff`` from an empty build folder, one command
 
 A fresh clone of commit ``4bcdd82`` (the flow of run 33 with the leaf and
 trunk stages pinned to 4 threads) started ``make signoff NUM_CORES=8`` with
-an empty build folder. The command was cut off by the end of a
-working session in the base variant's final report, and went on with the
-same command in the same folder; make redid only the stage that was cut
-off. No file of the clone was changed between the
-parts.
+an empty build folder. The command was cut off twice by the end of a
+working session, and each time went on with the same command in the same
+folder:
+
+- in the base variant's final report; make redid only that stage;
+- after the sign-off verdict, in the supply electromigration check; make
+  redid the steps that have no file of their own: the views (written again
+  from the same database), the project's checks, the sign-off command, the
+  supply electromigration check and the kit's extra DRC rules by windows,
+  each with its failing case.
+
+The third part ended with exit status 0. No file of the clone was changed
+between the parts.
 
 Each stage was compared as it finished with run 16 (the clean rebuild of
 run 15's flow, up to repair round four) and with runs 33 and 34 (the leaf
@@ -99,12 +107,31 @@ The record check compared every figure with run 33's ``runs/signoff.csv``
 and found each again. The lock check had nothing to compare in the clone,
 as in run 33's.
 
-5. Not done in this run
-=======================
+5. Third part: the steps after the stages
+========================================
 
-After the verdict, ``make signoff`` goes on to the supply electromigration
-check and its case, then the kit's extra DRC rules by windows and their
-case. These were still running when the working session ended, which
-stops them, so ``make signoff`` has not yet returned its exit status in
-this run. They read run 33's database and filled GDS, on which they passed
-in runs 33 and 35.
+The third part started at 04:54 (28 December, UTC)
+and wrote the views again: the three timing views, the abstract and
+the netlist were again run 33's byte for byte, the SPEF the same less its
+date line. The project's checks gave the figures of section 3 again, every
+failing case failed as it must, and the sign-off command again gave SIGNOFF
+PASS, 29 checks, with the record check's 20 items and the figures of
+section 4 (DRC 1,601 s). Then:
+
+.. code-block:: text
+
+   Supply electromigration at 388.0 mW, 1.25 times a peak of 310.4 mW (SRAM 155.1 mW, logic 155.3 mW)
+   VDD: ... Metal1  383702  0.195  0.440  44.2%  pass ...
+   VDD: ... TopMetal2  20655  39.680  160.000  24.8%  pass ...
+   supply_em: PASS
+   tests/cases/supply_em/heavy_logic.tcl: failed as expected (^  TopMetal2 .* FAIL)
+   extra_drc windows 35  halo 30 um  rules 272  markers 0  pass
+   extra_drc windows 1  halo 30 um  rules 272  markers 1  FAIL
+   drc-extra-case: the check fails on the narrow NWell, as it must
+
+``make signoff`` returned exit status 0 at 07:18. So one ``make signoff
+NUM_CORES=8`` from an empty build folder at commit ``4bcdd82`` rebuilt the
+hand-off of run 33 and passed the sign-off command and every project check
+that it runs; its working time was cut into three parts by the ends of
+sessions, and make redid only what each cut had left unfinished or what
+has no file of its own.

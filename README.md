@@ -27,15 +27,19 @@ the pins, then metal and Activ fill, judged with the kit's density rules as
 well. The leaf stage costs `u_local_memory.g_slot[2]`'s read paths one
 buffer delay, so the block's setup slack is +0.018 ns (run 22: +0.042 ns).
 Run 36 (`runs/single_rebuild.rst`), one `make signoff NUM_CORES=8` from an
-empty build folder at commit `4bcdd82`, resumed once with the same command
-after a session's end, rebuilt run 33's hand-off database byte for byte
-(same checksums of the database, DEF, netlist and constraints, the same
-SPEF but for its date line), the same filled GDS geometry and the same
-timing and abstract views, passed every project check beside the sign-off
-command with run 33's figures, and gave SIGNOFF PASS (29 checks, the record
-check against run 33's figures included). Its last steps, supply
-electromigration and the kit's extra DRC rules, had not ended when the
-session ended, so that `make signoff` has not yet returned its status.
+empty build folder at commit `4bcdd82`, resumed twice with the same command
+in the same folder after the ends of sessions, rebuilt run 33's hand-off
+database byte for byte (same checksums of the database, DEF, netlist and
+constraints, the same SPEF but for its date line), the same filled GDS
+geometry and the same timing and abstract views, passed every project
+check with run 33's figures (supply electromigration and the kit's extra
+DRC rules by windows included), gave SIGNOFF PASS (29 checks, the record
+check against run 33's figures included), and returned exit status 0.
+Run 37 (`runs/antenna.rst`, commit `d3c9c84`) added antenna entries to the
+abstract, which `write_abstract_lef` leaves without them, and ran the kit's
+antenna deck, which the sign-off command does not run, on run 36's GDS: it
+marks one gate, on the input port net `local_data[1]`, at a ratio of
+200.19 against 200, which stays open.
 The RTL is frozen at commit `d876bab` with the pin order of
 `flow/pin_order.txt` (integration notes, RTL freeze).
 
@@ -53,11 +57,12 @@ stages, the fill, the views, the sign-off command whole with `--record` and
 the project's checks; run 34 ran both stages on run 16's database and gave
 the same files. `runs/signoff.csv` is from run 33's whole sign-off run, and
 every figure below is run 33's unless the row names another run. Commits
-after `04446e7` change no stage of the flow: one pins the leaf and trunk
-stages to the 4 threads that runs 33 and 34 used, since the detailed
-router's result depends on the thread count; the others change run
-records, documents, `signoff/pending`, `runs/signoff.csv`, the picture and
-this README. Each
+after `04446e7` change no stage of the flow up to the fill: one pins the
+leaf and trunk stages to the 4 threads that runs 33 and 34 used, since the
+detailed router's result depends on the thread count; `c963038` and
+`d3c9c84` add the abstract's antenna entries to the views step and the
+antenna deck target (run 37); the others change run records, documents,
+`signoff/pending`, `runs/signoff.csv`, the picture and this README. Each
 run has a record in `runs/`; `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
@@ -80,6 +85,7 @@ run has a record in `runs/`; `signoff/pending` lists what is open.
 | Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 33 sign-off |
 | DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS | run 33 sign-off |
 | DRC, the kit's extra rules (outside sign-off) | 0 | 0 markers, all 272 rules, 35 flat windows with a 30 um halo, see below | `make drc-extra`, run 35 on run 33's GDS |
+| Antennas, the kit's deck on the GDS (outside sign-off) | 200 (Ant.b) | **1 gate over**: input port net `local_data[1]` at 200.19 (check_antennas: 194.79); strict form 3 gates, at most 202.38 | `make antenna-decks-run`, run 37 on run 36's GDS |
 | Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 33 sign-off |
 | Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.018 ns without fill | `make fill-timing`, run 33 |
 | Power at the full-occupancy workload | | 310.43 mW at typical | run 33 sign-off |
@@ -126,16 +132,21 @@ setup with the fill tied to ground (an upper bound of the fill's effect,
 which the sign-off extraction does not see: +0.009 ns, run 33), the SRAM
 datasheet's enable rule in the bench, a clean rebuild of the flow that
 repeats run 15 exactly (run 16) and the last two stages repeated on it
-(run 34), and CI.
+(run 34), one `make signoff` from an empty build folder to exit status 0
+(run 36), the abstract's antenna entries (run 37), and CI.
 
 What is open: the kit's extra DRC rules, which ran only outside sign-off,
-by windows (run 35). Run 36's `make signoff` from an empty build folder reached SIGNOFF PASS
-and every project check beside it, but its last steps (supply
-electromigration and the kit's extra DRC rules by windows) were stopped by
-the session's end; make resumes them with the same command in the same
-folder. Flat
+by windows (run 35); the kit's antenna deck, also outside sign-off, which
+marks the one gate of `local_data[1]` at 200.19 against 200 (run 37;
+`check_antennas`, the sign-off command's antenna check, reads 194.79), with
+no fix tried; the strict form of that deck marks two more gates, at 200.66
+and 202.38, within the 220 that the sign-off tool's notes let stand. The
+abstract's antenna entries (commit `d3c9c84`) came after run 36, so `make
+signoff` at this commit writes that abstract, which run 36 did not; run 37
+made it from run 36's views with the same script. Flat
 timing across a hierarchy does not apply, because the block is one flat
-level. `signoff/pending` holds one row, on the locked cell limit.
+level. `signoff/pending` holds two rows: the locked cell limit and the
+antenna deck's marker.
 
 ## Tools
 
@@ -149,7 +160,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule and extra DRC rule cases; 537 s in a clean clone at commit `a2ce0f8` with a bare environment (PATH and PDK_ROOT only), beside other runs |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule, extra DRC rule and antenna deck cases; 537 s in a clean clone at commit `a2ce0f8` with a bare environment (PATH and PDK_ROOT only), beside other runs |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
@@ -158,7 +169,8 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the leaf stage's database in two passes, with the signal nets in the way routed again between them, then its final report and GDS (variant trunk, the hand-off) |
 | `make fill` | metal and Activ fill added to the hand-off GDS (`trunk/6_final_fill.gds`), which sign-off reads |
 | `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
-| `make views` | the hand-off views in `build/views`, with the filled GDS and timing views written without driving cells at the ports |
+| `make views` | the hand-off views in `build/views`, with the filled GDS, timing views written without driving cells at the ports, and the abstract with antenna entries on every signal pin (`make views-lef`; `make views-lef-case` must fail on three damaged abstracts) |
+| `make antenna-drc` | the kit's antenna deck, as shipped and in the strict form of the sign-off tool's closing notes, on the hand-off GDS (`build/antenna_drc/final/summary.txt`); not part of `make signoff`; `make antenna-drc-case` must fail on a gate under a long Metal1 plate |
 | `make drc-extra` | the kit's extra DRC rules, which sign-off leaves out, flat on 7 x 5 windows of the filled GDS with a 30 um halo (`build/extra_drc/final/summary.json`); `make drc-extra-case` must fail on a narrow NWell |
 | `make sram-rule-case` | the BIST run on an RTL copy with one SRAM function enable stuck at 1, which must fail the SRAM enable rule |
 | `make signoff NUM_CORES=8` | every stage to GDS from a clean checkout (8 threads repeat run 15's stages exactly, and the leaf and trunk stages always run on 4), the views, the sign-off command and, beside it, the project's checks (clock tree, final layout, scan shift, four-state), then supply electromigration and the kit's extra DRC rules |
