@@ -142,3 +142,23 @@ form credits it from the metal that joins it upward, which leaves the
 block's own ratio of 200.19 up to Metal4 unless the diode joins on Metal4
 or below. The strict markers inside the block
 are within the 220 that the tool's notes let stand.
+
+5. Run 38: the views step at the new commit
+===========================================
+
+Run 36's clone was brought to commit ``b78f220`` (a fast-forward, which
+changes no input of any stage up to the fill) and ran ``make views
+views-lef-case NUM_CORES=8`` in run 36's folder. Make found every stage up
+to the fill up to date and wrote the views again:
+
+.. code-block:: text
+
+   lef_antenna: 1342 signal pins annotated (546 inputs, 796 outputs), 2 marked USE CLOCK
+   lef_antenna: 102 inputs connect to nothing in the block and get no gate area
+   tests/cases/lef_antenna/missing_clock.sed: lef_antenna failed as expected
+   tests/cases/lef_antenna/pin_dropped.sed: lef_antenna failed as expected
+   tests/cases/lef_antenna/unknown_pin.sed: lef_antenna failed as expected
+
+The three timing views and the netlist are run 33's byte for byte, and the
+abstract is run 37's byte for byte. So ``make views`` at this commit gives
+run 36's hand-off with the abstract of run 37.

@@ -65,4 +65,5 @@ file is that of run 33's whole run.
    35 extra_drc      extra DRC     -            -           -             -        0 (extra)  30,523 -
    36 single_rebuild sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
    37 antenna        antenna deck  -            -           -             -        1 gate     30,523 -
+   38 antenna        views         -            -           -             -        -          30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============
