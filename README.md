@@ -142,8 +142,9 @@ marks the one gate of `local_data[1]` at 200.19 against 200 (run 37;
 no fix tried; the strict form of that deck marks two more gates, at 200.66
 and 202.38, within the 220 that the sign-off tool's notes let stand. The
 abstract's antenna entries (commit `d3c9c84`) came after run 36, so `make
-signoff` at this commit writes that abstract, which run 36 did not; run 37
-made it from run 36's views with the same script. Flat
+signoff` at this commit writes that abstract, which run 36 did not; run 38,
+`make views` at commit `b78f220` in run 36's folder, wrote it, byte for
+byte run 37's, with the timing views and netlist of run 33. Flat
 timing across a hierarchy does not apply, because the block is one flat
 level. `signoff/pending` holds two rows: the locked cell limit and the
 antenna deck's marker.
