@@ -146,7 +146,7 @@ signoff` at this commit writes that abstract, which run 36 did not; run 38,
 `make views` at commit `b78f220` in run 36's folder, wrote it, byte for
 byte run 37's, with the timing views and netlist of run 33. Flat
 timing across a hierarchy does not apply, because the block is one flat
-level. `signoff/pending` holds two rows: the locked cell limit and the
+level. `signoff/pending` holds one row: the
 antenna deck's marker.
 
 ## Tools
