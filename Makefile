@@ -230,9 +230,8 @@ $(LEAF_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds flow/sram_leaves.tcl flo
 # the router's minimum-area patches on trunk nets again on the leaf stage's
 # database, where the kit's Metal(n) spacing rules allow, as a metal-only
 # ECO. The flow's final report then extracts again and streams the GDS.
-# Variant trunk is the hand-off.
+# The antenna stage follows.
 TRUNK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/trunk
-FINAL_RESULTS := $(TRUNK_RESULTS)
 
 .PHONY: trunk
 trunk: leaf
@@ -287,6 +286,90 @@ $(TRUNK_RESULTS)/6_final.gds: $(LEAF_RESULTS)/6_final.odb flow/widen_tapers.tcl 
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Antenna stage
+# ----------------------------------------------------------------------------
+# Each input port that reaches a gate, but the two clock ports, gets an
+# antenna diode beside its pin, against the wire that the chip adds on the
+# port side, and every gate within ANTENNA_RATIO_MARGIN percent of its
+# antenna limit by check_antennas gets a diode beside it, since the kit's
+# antenna deck counts more metal than check_antennas: the gates' Metal1
+# pins and the port's pin shape, at most 5.7 on the ratio of any net within
+# 50 of the limit on run 36's database (runs/antenna.rst), 2.9% of the
+# limit of 200; the margin is over three times that (flow/antenna_stage.tcl).
+# The nets that gain a diode are routed with every other net held, as in the
+# leaf stage, and laid into the edited database; the flow's final report
+# then extracts again and streams the GDS. Variant antenna is the hand-off.
+ANTENNA_RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/stch/antenna
+ANTENNA_LOGS          = $(WORK_HOME)/logs/ihp-sg13g2/stch/antenna
+ANTENNA_RATIO_MARGIN  = 10
+ANTENNA_ROUTE_ROUNDS      = 4
+ANTENNA_ROUTE_ITERATIONS  = 8
+FINAL_RESULTS        := $(ANTENNA_RESULTS)
+
+.PHONY: antenna
+antenna: trunk
+	$(MAKE) --no-print-directory $(ANTENNA_RESULTS)/6_final.gds
+
+$(ANTENNA_RESULTS)/6_final.gds: $(TRUNK_RESULTS)/6_final.gds flow/antenna_stage.tcl flow/antenna_band.tcl \
+                                flow/antenna_route.tcl flow/splice_wires.tcl flow/wire_edit.tcl flow/fastroute.tcl
+	mkdir -p $(ANTENNA_RESULTS) $(ANTENNA_LOGS)
+	ANTENNA_BASE_DIR=$(TRUNK_RESULTS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_CLOCK_PORTS="$(CLOCK_PORTS)" \
+	  $(ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/antenna_stage.tcl RUN_LOG_NAME_STEM=6_0_antenna
+	test -s $(ANTENNA_RESULTS)/6_0_edit.odb
+	grep -h "antenna_stage" $(ANTENNA_LOGS)/6_0_antenna.log
+	rm -rf $(ANTENNA_RESULTS)/route
+	round=1; \
+	while true; do \
+	  log=$(ANTENNA_LOGS)/6_0_route_$$round.log; \
+	  HELD_LEFS="$(ROUTE_LEFS)" HELD_DEF=$(ANTENNA_RESULTS)/6_0_edit.def HELD_NETS=$(ANTENNA_RESULTS)/antenna_nets.txt \
+	    HELD_EXTRA=$(ANTENNA_RESULTS)/route/round$$((round - 1))/extra.txt HELD_EXTRA_OUT=$(ANTENNA_RESULTS)/route/round$$round/extra.txt \
+	    HELD_WIRES=$(ANTENNA_RESULTS)/antenna_wires.txt HELD_DIR=$(ANTENNA_RESULTS)/route/round$$round \
+	    HELD_END_ITERATION=$(ANTENNA_ROUTE_ITERATIONS) \
+	    openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/antenna_route.tcl > $$log 2>&1 && break; \
+	  grep -h "FLW-0967" $$log || { tail -n 20 $$log; exit 1; }; \
+	  test $$round -lt $(ANTENNA_ROUTE_ROUNDS) || { echo "antenna_route: markers after $$round rounds"; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	grep -h "antenna_route" $$log
+	SPLICE_DB_IN=$(ANTENNA_RESULTS)/6_0_edit.odb SPLICE_WIRES=$(ANTENNA_RESULTS)/antenna_wires.txt \
+	  SPLICE_DB_OUT=$(ANTENNA_RESULTS)/6_1_fill.odb \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/splice_wires.tcl > $(ANTENNA_LOGS)/6_0_splice.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_LOGS)/6_0_splice.log; rm -f $(ANTENNA_RESULTS)/6_1_fill.odb; exit 1; }
+	grep -h "splice_wires" $(ANTENNA_LOGS)/6_0_splice.log
+	cp $(TRUNK_RESULTS)/6_final.sdc $(ANTENNA_RESULTS)/6_1_fill.sdc
+	cp $(TRUNK_RESULTS)/6_final.sdc $(ANTENNA_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ANTENNA_RESULTS)/1_2_yosys.v
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=antenna do-6_report do-gds
+	test -s $@
+
+# No gate of the hand-off database within the margin of its limit, and a
+# diode on each input port that reaches a gate, but the clock ports
+# (flow/checks/antenna_margin.tcl); on the trunk stage's database, which has
+# neither, the check must fail
+.PHONY: check-antenna-margin check-antenna-margin-case
+ANTENNA_MARGIN_RUN = ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_CLOCK_PORTS="$(CLOCK_PORTS)" \
+                     openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/checks/antenna_margin.tcl
+
+check-antenna-margin:
+	@mkdir -p $(CHECK_LOGS)
+	@ANTENNA_MARGIN_DB=$(FINAL_RESULTS)/6_final.odb ANTENNA_MARGIN_REPORT=$(CHECK_LOGS)/antenna_margin.rpt \
+	  $(ANTENNA_MARGIN_RUN) > $(CHECK_LOGS)/antenna_margin.log 2>&1; status=$$?; \
+	grep -E '^antenna_margin' $(CHECK_LOGS)/antenna_margin.log || { tail -n 5 $(CHECK_LOGS)/antenna_margin.log; status=1; }; \
+	exit $$status
+
+check-antenna-margin-case:
+	@mkdir -p $(CHECK_LOGS)
+	@if ANTENNA_MARGIN_DB=$(TRUNK_RESULTS)/6_final.odb ANTENNA_MARGIN_REPORT=$(CHECK_LOGS)/case_antenna_margin.rpt \
+	     $(ANTENNA_MARGIN_RUN) > $(CHECK_LOGS)/case_antenna_margin.log 2>&1; then \
+	  echo "check-antenna-margin-case: the check passed the trunk stage's database"; exit 1; \
+	fi
+	@grep -q "^antenna_margin: FAIL" $(CHECK_LOGS)/case_antenna_margin.log \
+	  || { echo "check-antenna-margin-case: no FAIL line"; tail -n 5 $(CHECK_LOGS)/case_antenna_margin.log; exit 1; }
+	@grep "^antenna_margin: FAIL" $(CHECK_LOGS)/case_antenna_margin.log
+	@echo "check-antenna-margin-case: failed on the trunk stage's database as expected"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Metal and Activ fill on the kit's filler datatypes, added to the GDS alone.
@@ -295,7 +378,7 @@ $(TRUNK_RESULTS)/6_final.gds: $(LEAF_RESULTS)/6_final.odb flow/widen_tapers.tcl 
 # slow, and of the clock nets to their registers, since fill over and beside
 # them costs up to 0.24 ns (make fill-timing, run 17).
 .PHONY: fill
-fill: trunk
+fill: antenna
 	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final_fill.gds
 
 CRITICAL_SLACK_NS = 0.8
@@ -330,7 +413,7 @@ fill-timing: fill
 # window whose core holds it (flow/checks/extra_drc.py)
 .PHONY: drc-extra drc-extra-case
 EXTRA_DRC         = $(CURDIR)/build/extra_drc
-EXTRA_DRC_WORKERS = 5
+EXTRA_DRC_WORKERS = 7
 
 drc-extra: fill
 	rm -rf $(EXTRA_DRC)/final
@@ -355,7 +438,7 @@ KIT_DRC_DECKS      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_deck
 ANTENNA_STRICT_MAX = 220
 ANTENNA_DECKS      = $(MAKE) --no-print-directory antenna-decks-run
 
-antenna-drc: trunk
+antenna-drc: antenna
 	$(ANTENNA_DECKS) ANTENNA_GDS=$(FINAL_RESULTS)/6_final.gds ANTENNA_DIR=$(ANTENNA_DRC)/final
 
 antenna-drc-case:
@@ -400,7 +483,7 @@ VIEW_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/stch/views
 CLOCK_PORTS   = core_clk ring_clk
 LEF_ANTENNA   = openroad -python -exit -no_splash flow/views/lef_antenna.py
 
-views: trunk fill
+views: antenna fill
 	mkdir -p $(VIEWS) $(VIEW_RESULTS)
 	for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final.def; do \
 	  ln -sfn $(FINAL_RESULTS)/$$file $(VIEW_RESULTS)/$$file || exit 1; \
@@ -417,6 +500,7 @@ views: trunk fill
 	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
 	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
 	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
+	$(MAKE) --no-print-directory views-extra
 
 # The abstract with its antenna entries, from the abstract and database of
 # variant views
@@ -448,6 +532,11 @@ views-lef-case:
 	  test ! -e $(VIEW_RESULTS)/cases/$$name.out.lef || { echo "$$case: an abstract was written"; exit 1; }; \
 	  echo "$$case: lef_antenna failed as expected"; \
 	done
+
+# The netlist with supply connections, the parasitics of each corner and the
+# supply reports (views-supply, after the sign-off run, whose workload power
+# it reads)
+include flow/views/views.mk
 
 # ----------------------------------------------------------------------------
 # Clock tree checks
@@ -641,26 +730,47 @@ check-supply-em-case:
 # ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
-# Every stage to GDS and the views, then the sign-off command and, beside
-# it, each of the project's checks, all of them run even where one fails.
-# The electromigration check follows the sign-off run, whose workload power
-# it reads, and the kit's extra DRC rules follow it too, for their 5 workers.
-SIGNOFF_CHECKS = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
-                 scan-shift scan-shift-case four-state-final fill-timing views-lef-case
-SIGNOFF_AFTER  = check-supply-em check-supply-em-case drc-extra drc-extra-case
+# Every stage to the filled GDS, then everything that reads it, side by side
+# within the machine's 15 cores (flow/run_parallel.sh; each target's log and
+# times in build/signoff/GROUP/):
+# - long: the kit's extra DRC rules by windows and its antenna deck, with
+#   their failing cases, the longest checks, started first;
+# - the sign-off command, on SIGNOFF_CORES cores;
+# - views: the hand-off views, then checks: each of the project's checks of
+#   the hand-off, CHECK_JOBS at once;
+# - after: supply electromigration and its case, which read the sign-off
+#   run's workload power, once the sign-off command has ended.
+# Each check runs even where another fails; make signoff fails if any does.
+# No check's result depends on how many run at once or on the cores given
+# to the sign-off command; the stages before the fill keep their pinned
+# thread counts.
+SIGNOFF_CORES     = 4
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS     ?=
+CHECK_JOBS        = 3
+SIGNOFF_LONG      = drc-extra antenna-drc drc-extra-case antenna-drc-case
+SIGNOFF_CHECKS    = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
+                    scan-shift scan-shift-case four-state-final fill-timing views-lef-case \
+                    check-antenna-margin check-antenna-margin-case
+SIGNOFF_AFTER     = check-supply-em check-supply-em-case views-supply
+RUN_PARALLEL      = MAKE="$(MAKE)" flow/run_parallel.sh
 
-signoff: views
-	@mkdir -p $(SIGNOFF_DIR); \
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/stch > $(SIGNOFF_DIR)/stch.log 2>&1 & command=$$!; \
+signoff: fill
+	@mkdir -p $(SIGNOFF_DIR); rm -rf $(SIGNOFF_DIR)/long $(SIGNOFF_DIR)/views $(SIGNOFF_DIR)/checks $(SIGNOFF_DIR)/after; \
+	echo "signoff: $$(date +%T) start"; \
+	$(RUN_PARALLEL) $(SIGNOFF_DIR)/long 2 $(SIGNOFF_LONG) > $(SIGNOFF_DIR)/long.log 2>&1 & long=$$!; \
+	( $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/stch > $(SIGNOFF_DIR)/stch.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/stch.status; echo "signoff: $$(date +%T) sign-off command ended" ) & command=$$!; \
 	status=0; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	wait $$command || status=1; \
+	$(RUN_PARALLEL) $(SIGNOFF_DIR)/views 1 views || status=1; \
+	$(RUN_PARALLEL) $(SIGNOFF_DIR)/checks $(CHECK_JOBS) $(SIGNOFF_CHECKS) || status=1; \
+	wait $$command; \
 	cat $(SIGNOFF_DIR)/stch.log; \
-	for check in $(SIGNOFF_AFTER); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	test "$$(cat $(SIGNOFF_DIR)/stch.status)" = 0 || { echo "signoff: the sign-off command failed"; status=1; }; \
+	$(RUN_PARALLEL) $(SIGNOFF_DIR)/after 2 $(SIGNOFF_AFTER) || status=1; \
+	wait $$long || status=1; \
+	cat $(SIGNOFF_DIR)/long.log; \
+	echo "signoff: $$(date +%T) end, exit status $$status"; \
 	exit $$status
 
 # Four-state reset simulation of the synthesized netlist; without a reset

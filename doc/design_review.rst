@@ -15,7 +15,9 @@ and mode changes, and budgets across boundaries and corners. A second round
 of cases was worked through the plan later. Each finding below was shown with
 a failing case. The plan was then fixed, and each finding names the test or
 run that covers it. Bench runs are named by their plusargs, as listed in the
-Wimble-STCH verification plan.
+Wimble-STCH verification plan, section 4. Every bench run passed in run 33's
+sign-off, on the RTL and on the synthesized and final netlists (bench 12 of
+12, gate level 16 of 16), and again in run 36. Every finding is closed.
 
 2. Findings
 ===========
@@ -60,7 +62,7 @@ The table below holds every finding, its severity, the fix and its cover.
      - high
      - A ring reset inside a settings transfer, or a core reset alone, leaves the core with mixed or reset settings indefinitely.
      - The transfer runs continuously and restarts after either reset. Holding registers have no reset. The output waits for the first load.
-     - bench ``test=resets``: each reset alone and both together at minimum length, at every cycle of a transfer
+     - bench ``test=resets``: each reset alone in mid-traffic, and each alone and both together at minimum length at 64 offsets across a settings transfer
    * - R7
      - high
      - Extra write-side stages make the latency at D = 160 exceed 12 + 480.
@@ -70,27 +72,27 @@ The table below holds every finding, its severity, the fix and its cover.
      - high
      - Back-to-back SRAM rows abutting at their top edges give about 8,300 Metal2 and NWell spacing errors.
      - Back-to-back rows keep at least 2 um, and every macro edge keeps a halo.
-     - DRC of the routed GDS: not finished within 180 minutes on run 6; on run 8, seven of the deck's nine parts found no marker and the front-end and latch-up parts had not finished after four hours (open)
+     - ``make check-final-layout`` (back-to-back gaps of 2 um or more, 10 um halos): pass, run 33. DRC of the filled GDS in sign-off, the kit's main and density rules: 0 markers, run 33, again in run 36 (main rules first finished on run 11, 0 markers). The kit's extra rules, outside sign-off by 35 windows with a 30 um halo: 0 markers, run 35 on run 33's GDS, again in run 36
    * - R9
      - high
      - Five taps sharing current evenly understate the mid-east and mid-west taps by up to 35%.
      - Taps sized for 75 mA (9.4 um TopMetal2, 15 TopVia2 cuts, 10 um TopMetal1).
-     - ``make check-supply-em`` at 1.25 times the workload peak with the five real sources: run 8 passes, taps 60.8 to 68.7 mA, worst 39.1% of the DC limit; run 11 passes at 387.7 mW, worst 37.0%
+     - ``make check-supply-em`` at 1.25 times the workload peak, fed at the five taps of each rail: pass at 388.0 mW, worst 44.2% of the DC limit (Metal1 rail), TopMetal2 24.8%, run 33, again in run 36
    * - R10
      - medium
      - Without horizontal supply above Metal1 in the north band, the drop at mid north edge is 27.7 mV against 24 mV.
      - Horizontal supply in the band, TopMetal1 at about 30% per rail, about 150 Via4 cuts per SRAM rail.
-     - IR analysis at the floorplan, and at sign-off
+     - ``make ir-floorplan`` on the full-size floorplan, in CI: 4.69 mV (VDD) and 4.83 mV (VSS) at the plan's 250 mW, worst at mid north edge (Wimble-STCH floorplan and power grid description, section 6). Sign-off IR drop at the workload power: 0.66% at 310.43 mW, run 33
    * - R11
      - medium
      - SRAM input hold (1.01 ns at slow) exceeds what a staging register beside the pin gives.
-     - Hold met by delay cells from hold repair, counted in the cell budget, kept after the placed design showed 485 hold misses and the tree's repair inserted 1,304 buffers, about 4% of the cells. SRAM clock advance within 0.3 ns.
-     - hold at slow and fast after the clock tree, and the cell count (runs 2 and 3 of the run table); hold met at every corner on the routed layouts of runs 8 and 11, with the SRAM inputs repaired with 0.4 ns of extra margin; the SRAM clock advance is 0.300 ns at slow in run 11, at its limit (open)
+     - Hold met by delay cells from hold repair, counted in the cell budget, kept after the clock tree's repair inserted 1,304 hold buffers, about 4% of the cells (run 3). SRAM clock advance within 0.3 ns.
+     - the cell count after the clock tree's hold repair (run 3). Sign-off hold met at every corner and mode, +0.058 ns worst, run 33; SRAM clock advance 0.282 ns at slow, 0.193 ns typical, 0.139 ns fast (``make check-clock-latency``), run 33, again in run 36
    * - R12
      - medium
      - Scanned registers at 63.5 um2 put the cells at 0.73 to 0.79 mm2, so the 5.59 mm2 outline starts at 57%.
      - The outline estimate is 6.0 mm2, fixed from the first synthesis.
-     - utilization at the floorplan of the first synthesis
+     - utilization at the first synthesis, 53% at global placement (run 1); ``make check-floorplan`` in CI holds the floorplan within 3 points of 53%, and ``make check-final-layout`` the final layout at 63% or less: 57.3%, run 33
    * - S1
      - high
      - With the local record absent, the record has no tag, so partner cells in crossings with a tag other than 0 fail the tag check and are lost.
@@ -100,9 +102,9 @@ The table below holds every finding, its severity, the fix and its cover.
      - high
      - No rule said which addresses are boundary cells or how they are relabeled, so the RTL and a model sharing one guess could pass.
      - Each side has a window and a one-to-one relabel map set over the ring. The three modules share one numbering and one map.
-     - bench ``test=cases`` and the random runs, against the reference model
+     - bench ``test=random`` (seeds 1 and 2) and ``test=ring``, against the reference model, with windows and maps set over the ring
    * - S3
      - medium
      - A BIST start bit carried by the repeated settings snapshot is either lost between snapshots or reruns BIST after a core reset.
      - The request is held until the core acknowledges it, BIST starts on the rising edge of the core's copy, and a new request is accepted only after the acknowledge clears.
-     - bench ``test=bist``: one run per request, a pending request across a core reset, no rerun after the acknowledge
+     - bench ``test=bist``: one run per request, a pending request across a core reset, no rerun after the acknowledge; ``test=ring``: writes with bit 0 clear start nothing

@@ -9,76 +9,158 @@ Wimble-STCH integration notes
 1. Block
 ========
 
-Wimble-STCH is delivered as one hard block, ``stch``, in IHP SG13G2. Its
-core is 3,470.40 x 1,735.02 um inside a die of 3,490.56 x 1,757.70 um, and
-every signal port is on the north edge. The ports, formats and registers are
-given in the Wimble-STCH interface specification, and the floorplan and grid
-in the Wimble-STCH floorplan and power grid description.
+Wimble-STCH is the module-boundary stitcher of an endcap calorimeter trigger
+concentrator. It is delivered as one flat hard block, ``stch``, in IHP
+SG13G2 at 120.24 MHz, with 16 two-port 512 x 32 SRAMs and about 30,000
+standard cells. Its core is 3,470.40 x 1,735.02 um inside a die of
+3,490.56 x 1,757.70 um, and every signal port is on the north edge, in the
+pin order frozen with the RTL (section 10). The ports, formats and registers
+are given in the Wimble-STCH interface specification, and the floorplan and
+grid in the Wimble-STCH floorplan and power grid description.
+
+The figures in these notes are those of run 33, the hand-off that the
+sign-off command passed, unless another run is named. Run 36 rebuilt that
+hand-off from an empty build folder, byte for byte, and gave the same
+figures.
 
 2. Views
 ========
 
-The hand-off views are built by ``make views`` into ``build/views/`` from
-the final database of the trunk stage (``make trunk``), which follows the
-repair stage and the SRAM clock leaf stage (``make leaf``), as listed below.
+``make views`` builds the hand-off views into ``build/views/`` from the
+final database of the antenna stage (``make antenna``, section 8), which
+follows the repair stage, the SRAM clock leaf stage and the trunk stage. It
+writes every view below but the two supply reports. ``make views-supply``
+writes those after the sign-off run, because they read the power of its
+full-occupancy workload. ``make signoff`` runs both.
+
+The views are listed below with their source and corners.
 
 .. table:: Hand-off views
 
-   =================== =========================================================
-   View                Contents
-   =================== =========================================================
-   ``stch.gds``        layout, streamed from the final database, with metal and
-                       Activ fill
-   ``stch.lef``        abstract with pins on Metal4 and the supply taps; each
-                       signal pin carries its net's gate area, driver and diode
-                       diffusion area, and the block's own wire area per layer
-                       (``flow/views/lef_antenna.py``), so that the chip's
-                       antenna check sees the block's side of each net; the
-                       clock ports are marked ``USE CLOCK``
-   ``stch_CORNER.lib`` timing view of each corner, each written in a session
-                       with only that corner loaded, from the constraints
-                       without their driving cells
-   ``stch.v``          scan- and BIST-inserted netlist
-   ``stch.spef``       extracted parasitics
-   ``stch_MODE.sdc``   constraints of the func and shift modes
-   ``pin_order.txt``   north-edge pin order, slot by slot
-   =================== =========================================================
+   =================== ================================ ================================ ==================
+   View                Contents                         Source                           Corners
+   =================== ================================ ================================ ==================
+   ``stch.gds``        layout with metal and Activ      final database, streamed; fill
+                       fill                             added to the GDS (``make fill``)
+   ``stch.lef``        abstract: signal pins on         ``write_abstract_lef``, with
+                       Metal4, supply taps on           antenna entries from the final
+                       TopMetal2, antenna entries on    database (``make views-lef``)
+                       every signal pin, the clock
+                       ports ``USE CLOCK``
+   ``stch_slow.lib``   timing view                      final database and its           slow_1p08V_125C
+   ``stch_typ.lib``                                     extraction, func-mode            typ_1p20V_25C
+   ``stch_fast.lib``                                    constraints without driving      fast_1p32V_m40C
+                                                        cells, one session a corner
+   ``stch.v``          scan- and BIST-inserted netlist  final database
+   ``stch_pg.v``       the same netlist with supply     final database
+                       connections, for the chip's LVS
+   ``stch_slow.spef``  parasitics                       nominal extraction x 1.12        slow
+   ``stch_typ.spef``                                    nominal extraction               typical
+   ``stch_fast.spef``                                   nominal extraction x 0.88        fast
+   ``stch_func.sdc``   constraints of the func mode     ``constraints/``
+   ``stch_shift.sdc``  constraints of the shift mode    ``constraints/``
+   ``pin_order.txt``   north-edge pin order, slot by    ``flow/pin_order.txt``
+                       slot
+   ``stch_ir.rpt``     static IR drop at peak workload  final database, the sign-off     workload power at
+                       power: worst drop of each rail,  run's workload power             typical
+                       its location, the ten tap        (``make views-supply``)
+                       currents
+   ``stch_em.rpt``     supply electromigration at 1.25  the same                         workload power at
+                       times peak: worst of each layer                                   typical
+                       and via of each rail against
+                       the LEF DC limit, worst tap
+   =================== ================================ ================================ ==================
+
+The parasitics of each corner are scaled as the sign-off command times
+them, so a chip timed with these files sees the block as it was signed off.
+The views of release 1.0 are those that the release run writes, and their
+figures follow from the release run.
 
 The abstract that ``write_abstract_lef`` gives has no antenna entries, so a
 chip's router would see no gate behind an input and no driver behind an
-output, and pass nets into the block that break the antenna rule in the GDS.
-``flow/views/lef_antenna.py`` adds them from the final database. The wire
-area sums the route segments of each layer, so where segments overlap it is
-counted twice, and vias are left out. The 102 reserved bits of the local
-words (bits 29:19 of slot 0 and 31:19 of slots 1 to 7), which the block
-ignores, connect to nothing inside it and carry no gate area. The script
-stops on a pin without a port, a port missing from the abstract, an input
-with wire but no gate, an output without a driver, or a missing clock port;
-``make views-lef-case`` damages the abstract three ways and requires each
-stop.
+output. ``flow/views/lef_antenna.py`` adds to each signal pin its net's gate
+area, its drivers' and diodes' diffusion area and the block's own wire area
+on each layer, from the final database. The wire area sums the route
+segments of each layer, so where segments overlap it is counted twice, and
+vias are left out. The 102 reserved bits of the local words (bits 29:19 of
+slot 0 and 31:19 of slots 1 to 7), which the block ignores, connect to
+nothing inside it and carry no gate area. The script stops on a pin without
+a port, a port missing from the abstract, an input with wire but no gate,
+an output without a driver, or a missing clock port, and ``make
+views-lef-case`` damages the abstract three ways and requires each stop.
 
-3. Clocks and resets
-====================
+3. Clocks
+=========
 
-``core_clk`` (120.24 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
-other. Both run at 25 MHz in scan shift. The port budgets count from the mean
-clock arrival at the registers, so the chip's clock at the block pins must
-follow the block's own insertion delay, which the timing views carry. The
-views hold no driver at the clock ports, so the chip's clock tree supplies
-that delay itself; with the specification's ``sg13g2_buf_4`` at the clock
-port the slow view's clock-to-output times were 55 ps longer (run 15). Both
-resets are asynchronous, active low, at least two cycles of their own clock
-with the clock running.
+The block has two clocks, asynchronous to each other, as listed below.
 
-4. Port environment
+.. table:: Clocks
+
+   ============ ======================== =========== ===================
+   Clock        Func mode                Shift mode  Setup uncertainty
+   ============ ======================== =========== ===================
+   ``core_clk`` 120.24 MHz (8.3167 ns)   25 MHz      0.25 ns
+   ``ring_clk`` 20 MHz (50 ns)           25 MHz      1.5 ns
+   ============ ======================== =========== ===================
+
+The ``core_clk`` tree of the hand-off gives the figures below at each
+corner (run 33, ``make check-clock-latency``; 8,994 sinks). The SRAM clock
+advance is the lead of an SRAM's clock pin over its capture registers.
+
+.. table:: core_clk tree, run 33
+
+   ========= ============= ========== ===================
+   Corner    Insertion     Skew       SRAM clock advance
+   ========= ============= ========== ===================
+   slow      2.659 ns      0.453 ns   0.282 ns
+   typical   1.710 ns      0.258 ns   0.193 ns
+   fast      1.202 ns      0.192 ns   0.139 ns
+   limit     3.0 ns        0.6 ns     0.3 ns
+   ========= ============= ========== ===================
+
+The worst clock slew is 0.210 ns at slow, against 0.6 ns (run 33, ``make
+check-clock-slew``). The ``ring_clk`` tree's insertion and skew at the
+hand-off are not given by the run records. The Liberty views carry both
+trees in their arcs.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The chip's clock tree must therefore deliver each clock to its
+port early by the block's own insertion delay, so that the block's
+registers and the chip's registers on the other side of each port see the
+same edge. For ``core_clk`` that lead is about 2.66 ns at slow, 1.71 ns
+typical and 1.20 ns fast. Whatever skew the chip's balancing leaves is
+charged to the outside budgets of section 5.
+
+The views hold no driving cell at the clock ports, because the chip's own
+clock tree takes its place. The block was closed with ``sg13g2_buf_4`` at
+every input, clocks included, and with it at the clock port the slow view's
+clock-to-output times were 55 ps longer (run 15). The chip must drive each
+clock port at least as strongly as ``sg13g2_buf_4``. Both clock ports carry
+no antenna diode, so the chip protects their nets itself (section 8).
+
+4. Resets
+=========
+
+Both resets, ``core_rst_n`` and ``ring_rst_n``, are asynchronous and active
+low. Each asserts at once and releases through a two-stage synchronizer in
+its own clock domain, which ``test_mode`` bypasses. Either reset must stay
+low for at least two cycles of its own clock, with that clock running. A
+reset of one domain alone leaves the other running, as the interface
+specification, section 6, gives. The first record accepted after the core
+reset is the one sampled at the third rising edge of ``core_clk``, and the
+first ring byte after the ring reset the one at the third rising edge of
+``ring_clk``.
+
+5. Port environment
 ===================
 
-The specification assumes every input driven by ``sg13g2_buf_4`` and every
-output loaded with 10 fF. The budgets below are those of the specification,
-with the ring output and scan budgets derived in the Wimble-STCH timing
-constraints.
+The specification assumes every input, the clocks included, driven by
+``sg13g2_buf_4`` and every output loaded with 10 fF. The func-mode budgets
+below are those of the specification, with the ring output and scan budgets
+derived in the Wimble-STCH timing constraints, section 4. In shift mode every
+scan port takes 16 ns of the 40 ns period outside the block.
 
-.. table:: Port budgets
+.. table:: Port budgets, func mode
 
    ======================================= ============ =============
    Ports                                   Input delay  Output delay
@@ -93,15 +175,14 @@ constraints.
    ``scan_in[15]``, ``scan_out[15]``       20 ns        20 ns
    ======================================= ============ =============
 
-5. Supply
+6. Supply
 =========
 
 The block's only supply pins are five taps a rail on TopMetal2, three on the
-south edge and one each at mid-east and mid-west, each sized for 75 mA at
+south edge and one each at mid-west and mid-east, each sized for 75 mA at
 half the technology LEF's DC limits. The chip's TopMetal2 straps must reach
-every tap. The static drop inside the block is 0.39% (VDD) and 0.40% (VSS) at
-an estimated 250 mW, from the floorplan analysis. This share of the
-specification's 2% is the block's, and the chip's drop adds to it.
+every tap, and the straps that feed a tap must carry its current within the
+chip's own rules. The tap centres are given below.
 
 .. table:: Supply taps, TopMetal2, um
 
@@ -116,23 +197,141 @@ specification's 2% is the block's, and the chip's drop adds to it.
           (2,904.78, 15.35)
    ====== ====================== ======================
 
-6. Test
+The sign-off figures of the supply are given below. The peak is the
+testbench's full-occupancy workload, which draws 310.43 mW at the typical
+corner.
+
+.. table:: Supply at sign-off
+
+   =============================== ================================ ================= ===========================
+   Item                            Measured                         Limit             Run
+   =============================== ================================ ================= ===========================
+   static IR drop, worst rail      0.66% at 310.43 mW               1.6% at workload  run 33 sign-off
+                                                                    power
+   supply electromigration at      44.2% of the LEF DC limit        50%               ``make check-supply-em``,
+   1.25 times peak (388.0 mW)      worst (Metal1 rail),                               run 33; run 36 gave the
+                                   TopMetal2 24.8%                                    same
+   =============================== ================================ ================= ===========================
+
+A static drop scales with the current, so the block's 0.66% at the
+workload power is 0.66% x 1.25 = 0.83% at 1.25 times peak. The
+specification's limit of 2% per rail at 1.25 times peak holds for the chip
+and the block together, since their drops add. The chip may therefore spend
+at most 2% less 0.83%, that is 1.17% (14.0 mV of 1.2 V), between its supply
+and the block's taps at 1.25 times the block's peak, or 0.94% at the
+workload power.
+
+The reports ``stch_ir.rpt`` and ``stch_em.rpt`` give the worst points, the
+current of each tap and the worst tap. Their figures follow from the release
+run.
+
+7. Test
 =======
 
-``test_mode`` and ``scan_en`` are held at 0 in operation. In shift both are 1,
-``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset
-synchronizers. Chains 0 to 14 are on ``core_clk`` and chain 15 on
-``ring_clk``. The memory BIST is started over the register ring and reports a
-pass and fail map for all 16 SRAMs.
+``test_mode`` and ``scan_en`` are held at 0 in operation. In shift both are
+1, ``scan_en`` opens every clock gate and selects the scan input of every
+register, and ``test_mode`` bypasses the reset synchronizers. Both clocks
+shift at 25 MHz. The chains are given below.
 
-7. RTL freeze
-=============
+.. table:: Scan chains
+
+   ============ ============ ======================================
+   Chains       Clock        Ports
+   ============ ============ ======================================
+   0 to 14      ``core_clk`` ``scan_in[14:0]``, ``scan_out[14:0]``
+   15           ``ring_clk`` ``scan_in[15]``, ``scan_out[15]``
+   ============ ============ ======================================
+
+The chains are stitched by placed location and never mix clocks. The
+``core_clk`` chains differ in length by at most one register, a rule that
+``make check-final-layout`` holds on the hand-off database. No run record
+gives the chain lengths, and ``make scan-shift`` lists them from the final
+database (``build/final_checks/scan_chains.txt``). In run 33 all 16 chains
+were flushed through the final netlist with 0 wrong bits.
+
+The memory BIST controller runs March C- over all 16 SRAMs at once, on
+``core_clk``. It is started over the register ring by a write of 1 to
+``BIST_CONTROL`` (0x0C) bit 0, and its result is read over the ring from
+``BIST_STATUS`` (0x0D: busy, done, acknowledge and pass) and ``BIST_FAIL``
+(0x0E, one bit for each SRAM), as the interface specification, section 5.4, gives.
+While BIST runs, the stitched output is invalid and the partner outputs
+carry on. A run ends within 5,300 ``core_clk`` cycles. The bench bounds one
+run at 5,125 cycles, and BIST passes on all 16 SRAMs in simulation of the
+final netlist (run 33's sign-off, gate level 16 of 16).
+
+8. Antenna protection of the inputs
+===================================
+
+An input port takes the chip's wire on its outside, which the block's own
+antenna check never sees. The antenna stage (``make antenna``) therefore
+places an antenna diode (``sg13g2_antennanp``) in the core row beside the pin
+of each input port that reaches a gate, so that the input is protected
+whatever wire the chip adds. The 102 reserved input bits reach no gate and
+get no diode.
+
+The clock ports ``core_clk`` and ``ring_clk`` get no diode, so that their
+twice-width trunk wiring stays as routed. The chip must protect these two
+nets itself, with its clock driver at the port or with a diode of its own,
+from the gate area and wire area that the abstract gives for them.
+
+The same stage places a diode beside every gate whose ratio by
+``check_antennas`` lies within 10% of its limit. The kit's antenna deck
+counts more metal than ``check_antennas`` on the same net, the gates'
+Metal1 pins and the port's pin shape. On ``local_data[1]`` this added 5.4 to
+the ratio and put its gate at 200.19 against 200 in the deck, where
+``check_antennas`` read 194.79 (run 37). The nets that gain a diode are
+routed again with every other net held. ``make check-antenna-margin``
+requires a diode on every such input and no gate within the margin on the
+hand-off database, and it must fail on the trunk stage's database, which
+has neither. The abstract's diffusion area of each protected input includes
+its diode, so the chip's antenna check credits it.
+
+The figures of this stage follow from the release run.
+
+9. Known limitations
+====================
+
+The limitations that the chip team must know of are listed below, each with
+its figure and the run that gave it.
+
+.. table:: Known limitations
+
+   ==================================== ===================================== ==========================
+   Limitation                           Figure                                Run
+   ==================================== ===================================== ==========================
+   setup margin of one SRAM's read      +0.018 ns at slow,                    run 33 sign-off
+   paths                                ``u_local_memory.g_slot[2]``
+   SRAM clock advance near its limit    0.282 ns at slow against 0.3 ns       run 33
+   fill not seen by the sign-off        setup +0.009 ns at slow with the      ``make fill-timing``,
+   extraction                           fill tied to ground (upper bound),    run 33
+                                        +0.018 ns without
+   Activ density at its minimum         35.04% global against 35%, no free    run 33 sign-off
+                                        area left for more fill
+   kit's extra DRC rules outside        0 markers in 35 windows with a 30 um  run 35 on run 33's GDS;
+   sign-off, run by windows, not as     halo, all 272 rules                   run 36 again
+   one flat run
+   kit's antenna deck outside           1 gate over as shipped:               run 37 on run 36's GDS
+   sign-off                             ``local_data[1]`` at 200.19 against
+                                        200; strict form 3 gates, at most
+                                        202.38 (220 allowed)
+   mutants that no port check reaches   29 of 30 and 19 of 20 caught;         run 33 sign-off
+                                        survivors 12 and 92 (Wimble-STCH
+                                        verification plan, section 6)
+   ==================================== ===================================== ==========================
+
+The antenna stage of section 8 addresses the antenna deck's marker, and its
+result follows from the release run. The bench cannot inject a memory fault,
+so the ``BIST_FAIL`` bits and a failing pass bit are never seen set in
+simulation (Wimble-STCH verification plan, section 7).
+
+10. RTL freeze
+==============
 
 The RTL is frozen at commit ``d876bab``, the RTL behind every result of the
 flow, and the north-edge pin order of ``flow/pin_order.txt`` is frozen with
 it. A later change of either needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/``. The synthesized netlist at the
-freeze is given below.
+freeze is given below (runs 2 and 8).
 
 .. table:: Synthesized netlist at the RTL freeze
 

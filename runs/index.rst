@@ -67,3 +67,22 @@ file is that of run 33's whole run.
    37 antenna        antenna deck  -            -           -             -        1 gate     30,523 -
    38 antenna        views         -            -           -             -        -          30,523 -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============
+
+2. Notes on the hand-off
+========================
+
+Run 33 (commit ``04446e7``) is the hand-off. Commits after ``04446e7`` up
+to run 38 change no stage of the flow up to the fill. Commit ``4bcdd82``
+pins the leaf and trunk stages to the 4 threads that runs 33 and 34 used,
+because the detailed router's result depends on the thread count. Commits
+``c963038`` and ``d3c9c84`` add the abstract's antenna entries to the views
+step and the antenna deck target (run 37). The others change run records,
+documents, ``signoff/pending``, ``signoff.csv``, the layout picture and the
+README.
+
+The kit's main DRC rules passed with no marker in sign-off on run 11, the
+first whole sign-off run that finished (21 minutes in all), and on runs 12
+to 19, 21, 22, 25, 27 and 33. Run 20 failed the Metal5 window density
+(M5Fil.h). The two parts of the kit's extra rules that ran flat on one
+thread each had finished 16 of their 179 rules in 4 h 32 min on run 8's
+layout, and did not finish within the session.

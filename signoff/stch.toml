@@ -10,12 +10,13 @@ design  = "design.json"
 patience = 6
 
 # The flow's work folder and the variant whose final database is judged:
-# trunk, the repair on the routed database with the clock trunks widened at
-# the pins, or eco, the repair alone, or base, the flow's own result.
-# Another run is judged with -D work=FOLDER -D variant=NAME
+# antenna, the hand-off (the repair on the routed database, the SRAM clock
+# leaves, the clock trunks widened at the pins, then the input diodes and the
+# antenna repair with a ratio margin), or trunk, eco or base, the stages
+# before it. Another run is judged with -D work=FOLDER -D variant=NAME
 [vars]
 work    = "build/flow"
-variant = "trunk"
+variant = "antenna"
 
 # ----------------------------------------------------------------------------
 # Built files

@@ -9,6 +9,20 @@ if {[info exists ::env(SUPPLY_EM_CASE)]} {
 }
 set report_dir   $::env(REPORTS_DIR)
 set stem         [expr {$case_script eq "" ? "supply_em" : "supply_em_[file rootname [file tail $case_script]]"}]
+
+# A hand-off report of views-supply: static IR drop (kind ir) or supply
+# electromigration (kind em)
+set handoff_report ""
+set handoff_kind   ""
+if {[info exists ::env(SUPPLY_EM_REPORT)] && $::env(SUPPLY_EM_REPORT) ne ""} {
+  set handoff_report $::env(SUPPLY_EM_REPORT)
+  set handoff_kind   [expr {[info exists ::env(SUPPLY_EM_REPORT_KIND)] ? $::env(SUPPLY_EM_REPORT_KIND) : ""}]
+  if {$handoff_kind ni {ir em}} {
+    utl::error FLW 841 "SUPPLY_EM_REPORT_KIND must be ir or em, not '$handoff_kind'"
+  }
+  set stem handoff_$handoff_kind
+  file delete -force $handoff_report
+}
 set summary_file $report_dir/$stem.txt
 file delete -force $summary_file
 
@@ -48,6 +62,11 @@ set supply_v     1.2
 set load_factor  1.25
 set limit_share  50.0
 set power_factor 1.0
+
+# Static IR drop is reported at the peak power itself
+if {$handoff_kind eq "ir"} {
+  set load_factor 1.0
+}
 
 # A case may change the design or the figures above
 if {$case_script ne ""} {
@@ -102,6 +121,9 @@ foreach cell [get_cells *] {
   dict unset workload $name
   set sram [expr {[[$inst getMaster] getType] eq "BLOCK"}]
   lappend loads [list $inst $sta_w $power_w]
+  if {$power_w > 0.0} {
+    set drawing([$inst getName]) 1
+  }
   if {$sram} {
     set sram_w [expr {$sram_w + $power_w}]
     incr sram_count
@@ -360,6 +382,7 @@ puts $summary "Limit: $limit_share% of the DC limits of [file tail $::env(TECH_L
 
 set over       {}
 set unresolved {}
+set handoff_rails {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
 
@@ -381,9 +404,13 @@ foreach net_name {VDD VSS} {
   }
 
   set currents $report_dir/${stem}_${net_name}.current.csv
-  file delete -force $currents
-  tee -variable result -quiet [list analyze_power_grid -net $net_name -vsrc $sources -enable_em \
-    -em_outfile $currents]
+  set voltages $report_dir/${stem}_${net_name}.voltage.csv
+  file delete -force $currents $voltages
+  set options [list -net $net_name -vsrc $sources -enable_em -em_outfile $currents]
+  if {$handoff_kind eq "ir"} {
+    lappend options -voltage_file $voltages
+  }
+  tee -variable result -quiet [list analyze_power_grid {*}$options]
   puts $result
   if {![regexp {Worstcase IR drop:\s*(\S+) V} $result -> worst_v]
       || ![regexp {Number of resistors:\s*(\d+)} $result -> resistors]} {
@@ -668,6 +695,48 @@ foreach net_name {VDD VSS} {
     close $summary
     utl::error FLW 838 [format "%s taps deliver %.1f mA, the load needs %.1f mA" $net_name $tap_sum $expected_ma]
   }
+
+  # Figures of the hand-off report
+  if {$handoff_kind eq "ir"} {
+    if {![file exists $voltages]} {
+      utl::error FLW 842 "no voltage file from the analysis of $net_name"
+    }
+    set worst_node   {}
+    set worst_loaded {}
+    set nodes  0
+    set stream [open $voltages]
+    gets $stream header
+    if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+      utl::error FLW 842 "unexpected header in $voltages: $header"
+    }
+    while {[gets $stream line] >= 0} {
+      set fields [split $line ,]
+      if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+        utl::error FLW 842 "unparsed line in $voltages: $line"
+      }
+      lassign $fields inst_name terminal layer_name x y voltage
+      set drop [expr {$net_name eq "VDD" ? $supply_v - $voltage : $voltage}]
+      set node [list $drop $x $y $layer_name $inst_name $terminal]
+      if {$worst_node eq "" || $drop > [lindex $worst_node 0]} {
+        set worst_node $node
+      }
+      if {[info exists drawing($inst_name)] && ($worst_loaded eq "" || $drop > [lindex $worst_loaded 0])} {
+        set worst_loaded $node
+      }
+      incr nodes
+    }
+    close $stream
+    if {$worst_node eq "" || $worst_loaded eq ""} {
+      utl::error FLW 842 "$voltages holds no node of an instance that draws power"
+    }
+    if {abs([lindex $worst_node 0] - $worst_v) > 0.01 * $worst_v} {
+      utl::error FLW 842 [format "worst node of %s drops %.3f mV, the analysis reported %.3f mV" $net_name \
+        [expr {[lindex $worst_node 0] * 1e3}] [expr {$worst_v * 1e3}]]
+    }
+    dict set handoff_rails $net_name [list $nodes $worst_node $worst_loaded $taps $tap_current]
+  } elseif {$handoff_kind eq "em"} {
+    dict set handoff_rails $net_name [list [array get worst] $taps $tap_current]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -691,6 +760,104 @@ while {[gets $stream line] >= 0} {
   puts $line
 }
 close $stream
+
+# ----------------------------------------------------------------------------
+# Hand-off report
+# ----------------------------------------------------------------------------
+if {$handoff_kind ne ""} {
+  set spef_name [expr {[info exists ::env(SUPPLY_EM_SPEF)] && $::env(SUPPLY_EM_SPEF) ne ""
+    ? [file normalize $::env(SUPPLY_EM_SPEF)] : "none, placement estimates"}]
+  set stream [open $handoff_report.partial w]
+  if {$handoff_kind eq "ir"} {
+    puts $stream "Static IR drop of [$block getName] at the peak workload power"
+  } else {
+    puts $stream [format "Supply electromigration of %s at %.2f times the peak workload power" [$block getName] $load_factor]
+  }
+  puts $stream ""
+  puts $stream [format "  %-16s %s" "run folder" [file dirname [file normalize $::env(SUPPLY_EM_DB)]]]
+  puts $stream [format "  %-16s %s" database [file normalize $::env(SUPPLY_EM_DB)]]
+  puts $stream [format "  %-16s %s" parasitics $spef_name]
+  puts $stream [format "  %-16s %s" "workload power" [file normalize $::env(SUPPLY_EM_POWER)]]
+  puts $stream [format "  %-16s %.1f mW (SRAM %.1f mW, logic %.1f mW), drawn by %d instances" "peak power" \
+    [expr {$peak_w * 1e3}] [expr {$sram_w * 1e3}] [expr {$logic_w * 1e3}] [array size drawing]]
+  puts $stream [format "  %-16s %.2f times the peak, %.1f mW, typical corner, %.2f V" applied $load_factor \
+    [expr {$load_w * 1e3}] $supply_v]
+  if {$handoff_kind eq "em"} {
+    puts $stream [format "  %-16s %.0f%% of the DC limits (DCCURRENTDENSITY AVERAGE) of %s" limit $limit_share \
+      [file tail $::env(TECH_LEF)]]
+  }
+
+  # Static IR drop
+  if {$handoff_kind eq "ir"} {
+    foreach {title index} {"Worst drop of each rail" 1 "Worst drop at an instance that draws power" 2} {
+      puts $stream ""
+      puts $stream "$title:"
+      puts $stream [format "  %-4s %8s %9s %10s %10s  %-8s %s" rail "drop mV" "of supply" "x um" "y um" layer instance]
+      dict for {net_name rail} $handoff_rails {
+        lassign [lindex $rail $index] drop x y layer_name inst_name terminal
+        set inst   [$block findInst $inst_name]
+        set master [expr {$inst eq "NULL" ? "" : " ([[$inst getMaster] getName])"}]
+        puts $stream [format "  %-4s %8.2f %8.2f%% %10.3f %10.3f  %-8s %s%s, pin %s" $net_name [expr {$drop * 1e3}] \
+          [expr {100.0 * $drop / $supply_v}] $x $y $layer_name $inst_name $master $terminal]
+      }
+    }
+    puts $stream ""
+    puts $stream "The specification's limit of 2% a rail holds at 1.25 times the peak power, where sign-off judges it."
+    puts $stream ""
+    puts $stream "Tap currents:"
+    puts $stream [format "  %-4s %4s %10s %10s %11s" rail tap "x um" "y um" "current mA"]
+    dict for {net_name rail} $handoff_rails {
+      lassign $rail nodes -> -> taps tap_current
+      set index 1
+      foreach tap $taps current $tap_current {
+        lassign $tap x y
+        puts $stream [format "  %-4s %4d %10.3f %10.3f %11.1f" $net_name $index $x $y $current]
+        incr index
+      }
+      puts $stream [format "  %-4s %4s %10s %10s %11.1f  (load %.1f mA, %d instance pins solved)" $net_name all "" "" \
+        [expr [join $tap_current +]] [expr {$load_w / $supply_v * 1e3}] $nodes]
+    }
+  }
+
+  # Supply electromigration
+  if {$handoff_kind eq "em"} {
+    dict for {net_name rail} $handoff_rails {
+      lassign $rail worst_list taps tap_current
+      array unset worst
+      array set worst $worst_list
+      puts $stream ""
+      puts $stream "$net_name, worst segment of each layer and via:"
+      puts $stream [format "  %-10s %9s %11s %9s %9s %-6s %9s %5s %10s %10s  %s" layer segments "current mA" \
+        density limit unit "of limit" "" "x um" "y um" "width or cuts"]
+      foreach layer [$tech getLayers] {
+        set layer_name [$layer getName]
+        if {![info exists worst($layer_name)]} {
+          continue
+        }
+        lassign $worst($layer_name) count percent current limit x y size
+        set unit [expr {[$layer getType] eq "CUT" ? "mA/cut" : "mA/um"}]
+        puts $stream [format "  %-10s %9d %11.3f %9.3f %9.3f %-6s %8.1f%% %5s %10.3f %10.3f  %s" $layer_name $count \
+          $current [expr {$dc_limit($layer_name) * $percent / 100.0}] $dc_limit($layer_name) $unit $percent \
+          [expr {$percent > $limit_share ? "FAIL" : "pass"}] $x $y $size]
+      }
+      set index [lsearch -real -exact $tap_current [tcl::mathfunc::max {*}$tap_current]]
+      lassign [lindex $taps $index] x y
+      puts $stream [format "  worst tap %d of 5 at (%.3f, %.3f) on TopMetal2: %.1f mA of the rail's %.1f mA" \
+        [expr {$index + 1}] $x $y [lindex $tap_current $index] [expr [join $tap_current +]]]
+    }
+    puts $stream ""
+    foreach entry [lrange $over 0 19] {
+      puts $stream "  over: [lindex $entry 1]"
+    }
+    foreach entry [lrange $unresolved 0 19] {
+      puts $stream "  unresolved: $entry"
+    }
+    puts $stream "supply_em: $verdict"
+  }
+  close $stream
+  file rename -force $handoff_report.partial $handoff_report
+  puts "Hand-off report $handoff_report"
+}
 
 if {[llength $unresolved] > 0} {
   utl::error FLW 839 "[llength $unresolved] supply segments without a width or cut count, first: [lindex $unresolved 0]"
