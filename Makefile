@@ -289,20 +289,24 @@ $(TRUNK_RESULTS)/6_final.gds: $(LEAF_RESULTS)/6_final.odb flow/widen_tapers.tcl 
 # Antenna stage
 # ----------------------------------------------------------------------------
 # Each input port that reaches a gate, but the two clock ports, gets an
-# antenna diode beside its pin, against the wire that the chip adds on the
-# port side, and every gate within ANTENNA_RATIO_MARGIN percent of its
+# antenna diode beside the gate nearest its pin, against the wire that the
+# chip adds on the port side, and every gate within ANTENNA_RATIO_MARGIN percent of its
 # antenna limit by check_antennas gets a diode beside it, since the kit's
 # antenna deck counts more metal than check_antennas: the gates' Metal1
 # pins and the port's pin shape, at most 5.7 on the ratio of any net within
 # 50 of the limit on run 36's database (runs/antenna.rst), 2.9% of the
 # limit of 200; the margin is over three times that (flow/antenna_stage.tcl).
 # The nets that gain a diode are routed with every other net held, as in the
-# leaf stage, and laid into the edited database; the flow's final report
-# then extracts again and streams the GDS. Variant antenna is the hand-off.
+# leaf stage, and laid into the edited database. Routing a net again can
+# leave another of its gates in the band, so the stage runs again on the
+# spliced database (pass 2, 3) until a pass changes nothing, at most
+# ANTENNA_PASSES passes that change something. The flow's final report then
+# extracts again and streams the GDS. Variant antenna is the hand-off.
 ANTENNA_RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/stch/antenna
 ANTENNA_LOGS          = $(WORK_HOME)/logs/ihp-sg13g2/stch/antenna
 ANTENNA_RATIO_MARGIN  = 10
 ANTENNA_ROUTE_ROUNDS      = 4
+ANTENNA_PASSES            = 3
 ANTENNA_ROUTE_ITERATIONS  = 8
 FINAL_RESULTS        := $(ANTENNA_RESULTS)
 
@@ -313,29 +317,42 @@ antenna: trunk
 $(ANTENNA_RESULTS)/6_final.gds: $(TRUNK_RESULTS)/6_final.gds flow/antenna_stage.tcl flow/antenna_band.tcl \
                                 flow/antenna_route.tcl flow/splice_wires.tcl flow/wire_edit.tcl flow/fastroute.tcl
 	mkdir -p $(ANTENNA_RESULTS) $(ANTENNA_LOGS)
-	ANTENNA_BASE_DIR=$(TRUNK_RESULTS) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_CLOCK_PORTS="$(CLOCK_PORTS)" \
-	  $(ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/antenna_stage.tcl RUN_LOG_NAME_STEM=6_0_antenna
-	test -s $(ANTENNA_RESULTS)/6_0_edit.odb
-	grep -h "antenna_stage" $(ANTENNA_LOGS)/6_0_antenna.log
-	rm -rf $(ANTENNA_RESULTS)/route
-	round=1; \
+	rm -rf $(ANTENNA_RESULTS)/pass* $(ANTENNA_RESULTS)/6_1_fill.odb
+	in_dir=$(TRUNK_RESULTS); in_stem=6_final; pass=1; \
 	while true; do \
-	  log=$(ANTENNA_LOGS)/6_0_route_$$round.log; \
-	  HELD_LEFS="$(ROUTE_LEFS)" HELD_DEF=$(ANTENNA_RESULTS)/6_0_edit.def HELD_NETS=$(ANTENNA_RESULTS)/antenna_nets.txt \
-	    HELD_EXTRA=$(ANTENNA_RESULTS)/route/round$$((round - 1))/extra.txt HELD_EXTRA_OUT=$(ANTENNA_RESULTS)/route/round$$round/extra.txt \
-	    HELD_WIRES=$(ANTENNA_RESULTS)/antenna_wires.txt HELD_DIR=$(ANTENNA_RESULTS)/route/round$$round \
-	    HELD_END_ITERATION=$(ANTENNA_ROUTE_ITERATIONS) \
-	    openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/antenna_route.tcl > $$log 2>&1 && break; \
-	  grep -h "FLW-0967" $$log || { tail -n 20 $$log; exit 1; }; \
-	  test $$round -lt $(ANTENNA_ROUTE_ROUNDS) || { echo "antenna_route: markers after $$round rounds"; exit 1; }; \
-	  round=$$((round + 1)); \
+	  dir=$(ANTENNA_RESULTS)/pass$$pass; \
+	  mkdir -p $$dir; \
+	  ANTENNA_INPUT_DIR=$$in_dir ANTENNA_INPUT_STEM=$$in_stem ANTENNA_PASS_DIR=$$dir ANTENNA_PASS=$$pass \
+	    ANTENNA_PASSES=$(ANTENNA_PASSES) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_CLOCK_PORTS="$(CLOCK_PORTS)" \
+	    $(ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/antenna_stage.tcl RUN_LOG_NAME_STEM=6_0_antenna_$$pass \
+	    || exit 1; \
+	  grep -h "antenna_stage" $(ANTENNA_LOGS)/6_0_antenna_$$pass.log; \
+	  test -f $$dir/antenna_nets.txt || exit 1; \
+	  test -s $$dir/antenna_nets.txt || break; \
+	  test -s $$dir/6_0_edit.odb || exit 1; \
+	  round=1; \
+	  while true; do \
+	    log=$(ANTENNA_LOGS)/6_0_route_$${pass}_$$round.log; \
+	    HELD_LEFS="$(ROUTE_LEFS)" HELD_DEF=$$dir/6_0_edit.def HELD_NETS=$$dir/antenna_nets.txt \
+	      HELD_EXTRA=$$dir/route/round$$((round - 1))/extra.txt HELD_EXTRA_OUT=$$dir/route/round$$round/extra.txt \
+	      HELD_WIRES=$$dir/antenna_wires.txt HELD_DIR=$$dir/route/round$$round \
+	      HELD_END_ITERATION=$(ANTENNA_ROUTE_ITERATIONS) \
+	      openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/antenna_route.tcl > $$log 2>&1 && break; \
+	    grep -h "FLW-0967" $$log || { tail -n 20 $$log; exit 1; }; \
+	    test $$round -lt $(ANTENNA_ROUTE_ROUNDS) || { echo "antenna_route: markers after $$round rounds"; exit 1; }; \
+	    round=$$((round + 1)); \
+	  done; \
+	  grep -h "antenna_route" $$log; \
+	  SPLICE_DB_IN=$$dir/6_0_edit.odb SPLICE_WIRES=$$dir/antenna_wires.txt SPLICE_DB_OUT=$$dir/6_1_fill.odb \
+	    openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/splice_wires.tcl > $(ANTENNA_LOGS)/6_0_splice_$$pass.log 2>&1 \
+	    || { tail -n 20 $(ANTENNA_LOGS)/6_0_splice_$$pass.log; rm -f $$dir/6_1_fill.odb; exit 1; }; \
+	  grep -h "splice_wires" $(ANTENNA_LOGS)/6_0_splice_$$pass.log; \
+	  cp $(TRUNK_RESULTS)/6_final.sdc $$dir/6_1_fill.sdc; \
+	  in_dir=$$dir; in_stem=6_1_fill; pass=$$((pass + 1)); \
 	done; \
-	grep -h "antenna_route" $$log
-	SPLICE_DB_IN=$(ANTENNA_RESULTS)/6_0_edit.odb SPLICE_WIRES=$(ANTENNA_RESULTS)/antenna_wires.txt \
-	  SPLICE_DB_OUT=$(ANTENNA_RESULTS)/6_1_fill.odb \
-	  openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/splice_wires.tcl > $(ANTENNA_LOGS)/6_0_splice.log 2>&1 \
-	  || { tail -n 20 $(ANTENNA_LOGS)/6_0_splice.log; rm -f $(ANTENNA_RESULTS)/6_1_fill.odb; exit 1; }
-	grep -h "splice_wires" $(ANTENNA_LOGS)/6_0_splice.log
+	test $$in_stem = 6_1_fill || { echo "antenna_stage: the first pass changed nothing"; exit 1; }; \
+	echo "antenna_stage: result of $$in_dir"; \
+	cp $$in_dir/6_1_fill.odb $(ANTENNA_RESULTS)/6_1_fill.odb
 	cp $(TRUNK_RESULTS)/6_final.sdc $(ANTENNA_RESULTS)/6_1_fill.sdc
 	cp $(TRUNK_RESULTS)/6_final.sdc $(ANTENNA_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ANTENNA_RESULTS)/1_2_yosys.v

@@ -21,20 +21,35 @@
 #
 # Only the new diodes move: every other cell is locked for the legalizer.
 # The nets that gain a diode lose their wires and are listed in
-# antenna_nets.txt; route_held.tcl routes them with every other net held and
-# splice_wires.tcl lays them into 6_0_edit.odb (make antenna).
+# antenna_nets.txt; antenna_route.tcl routes them with every other net held
+# and splice_wires.tcl lays them into the edited database (make antenna).
+#
+# The stage runs in passes (ANTENNA_PASS, from 1). Pass 1 reads the trunk
+# stage's database; each later pass reads the spliced database of the pass
+# before (ANTENNA_INPUT_DIR, ANTENNA_INPUT_STEM), since routing a net again
+# moves its wires and can leave another gate of it in the band: run 40 left
+# _38452_/A2 on net9317 at 192.76 (96.4% of its limit) after pass 1 gave
+# the net a diode beside another of its gates. An input whose net already
+# has a diode is not given another. A pass that finds nothing to change
+# writes an empty antenna_nets.txt and leaves the database as it is; a pass
+# after ANTENNA_PASSES that still finds something stops the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] antenna_band.tcl]
 
-set base_dir $::env(ANTENNA_BASE_DIR)
-set out_dir  $::env(RESULTS_DIR)
+set in_dir   $::env(ANTENNA_INPUT_DIR)
+set in_stem  $::env(ANTENNA_INPUT_STEM)
+set out_dir  $::env(ANTENNA_PASS_DIR)
+set pass     $::env(ANTENNA_PASS)
+set passes   $::env(ANTENNA_PASSES)
 set margin   $::env(ANTENNA_RATIO_MARGIN)
 set clocks   $::env(ANTENNA_CLOCK_PORTS)
 
-set ::env(RESULTS_DIR) $base_dir
-load_design 6_final.odb 6_final.sdc
-set ::env(RESULTS_DIR) $out_dir
+set results_dir $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) $in_dir
+load_design $in_stem.odb $in_stem.sdc
+set ::env(RESULTS_DIR) $results_dir
+utl::info FLW 969 "antenna_stage: pass $pass reads $in_dir/$in_stem.odb"
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -49,9 +64,14 @@ set height [$master getHeight]
 set changed [dict create]
 set diodes  {}
 
-# A diode at x y (lower left, clamped into the core), on net
-proc add_diode {name x y net} {
+# A diode at x y (lower left, clamped into the core), on net; a name that an
+# earlier pass took gets the next free number
+proc add_diode {prefix number x y net} {
   global block core master width height changed diodes
+  while {[$block findInst ${prefix}_$number] ne "NULL"} {
+    incr number
+  }
+  set name ${prefix}_$number
   set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
   set inst [odb::dbInst_create $block $master $name]
@@ -69,6 +89,7 @@ proc add_diode {name x y net} {
 set inputs      0
 set no_gate     0
 set clock_ports 0
+set protected   0
 set input_pins  [dict create]
 set beside      [dict create]
 foreach bterm [$block getBTerms] {
@@ -76,10 +97,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  set gates 0
+  set gates  0
+  set guarded 0
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        set guarded 1
+      } elseif {[$iterm isInputSignal]} {
         incr gates
       }
     }
@@ -90,6 +114,11 @@ foreach bterm [$block getBTerms] {
   }
   if {[$bterm getName] in $clocks} {
     incr clock_ports
+    continue
+  }
+  if {$guarded} {
+    # A diode from an earlier pass
+    incr protected
     continue
   }
   # Beside the gate nearest the pin, the port's buffer as a rule
@@ -108,12 +137,13 @@ foreach bterm [$block getBTerms] {
     }
   }
   set box  [$nearest getBBox]
-  set inst [add_diode antenna_input_$inputs [expr {[$box xMin] - $width}] [$box yMin] $net]
+  set inst [add_diode antenna_input $inputs [expr {[$box xMin] - $width}] [$box yMin] $net]
   dict set beside [$nearest getName],[$net getName] 1
   dict set input_pins [$inst getName] $bterm
   incr inputs
 }
-utl::info FLW 956 "antenna_stage: $inputs input diodes; $clock_ports clock ports and $no_gate inputs without a gate left out"
+utl::info FLW 956 "antenna_stage: $inputs input diodes; $protected inputs with a diode already;\
+  $clock_ports clock ports and $no_gate inputs without a gate left out"
 
 # ----------------------------------------------------------------------------
 # Gates within the margin
@@ -123,7 +153,7 @@ lassign [antenna_band::read $out_dir/antenna_before.rpt $margin] nets band
 set margin_diodes 0
 set shared_diodes 0
 set report [open $out_dir/antenna_band.txt w]
-puts $report "# Gates within $margin% of their antenna limit on the trunk stage's database, from check_antennas -verbose"
+puts $report "# Gates within $margin% of their antenna limit on $in_dir/$in_stem.odb (pass $pass), from check_antennas -verbose"
 puts $report "# pin net layer ratio limit diode"
 dict for {pin entry} $band {
   lassign $entry net_name ratio limit layer
@@ -145,13 +175,23 @@ dict for {pin entry} $band {
     set x   [expr {[$box xMin] - $width}]
     set y   [$box yMin]
   }
-  set diode [add_diode antenna_margin_$margin_diodes $x $y $net]
+  set diode [add_diode antenna_margin $margin_diodes $x $y $net]
   puts $report [list $pin [$net getName] $layer $ratio $limit [$diode getName]]
   incr margin_diodes
 }
 close $report
 utl::info FLW 957 "antenna_stage: [dict size $band] gates within $margin% of their limit among $nets nets:\
   $margin_diodes given a diode, $shared_diodes beside an input diode already"
+
+# Nothing to change: the database this pass read is the stage's result
+if {[dict size $changed] == 0} {
+  close [open $out_dir/antenna_nets.txt w]
+  utl::info FLW 970 "antenna_stage: pass $pass changes nothing"
+  exit 0
+}
+if {$pass > $passes} {
+  utl::error FLW 971 "antenna_stage: pass $pass still finds [dict size $changed] nets to change after $passes passes"
+}
 
 # ----------------------------------------------------------------------------
 # Placement
