@@ -17,7 +17,7 @@ a failing case. The plan was then fixed, and each finding names the test or
 run that covers it. Bench runs are named by their plusargs, as listed in the
 Wimble-STCH verification plan, section 4. Every bench run passed in run 33's
 sign-off, on the RTL and on the synthesized and final netlists (bench 12 of
-12, gate level 16 of 16), and again in run 36. Every finding is closed.
+12, gate level 16 of 16), and again in runs 36 and 41. Every finding is closed.
 
 2. Findings
 ===========
@@ -72,27 +72,27 @@ The table below holds every finding, its severity, the fix and its cover.
      - high
      - Back-to-back SRAM rows abutting at their top edges give about 8,300 Metal2 and NWell spacing errors.
      - Back-to-back rows keep at least 2 um, and every macro edge keeps a halo.
-     - ``make check-final-layout`` (back-to-back gaps of 2 um or more, 10 um halos): pass, run 33. DRC of the filled GDS in sign-off, the kit's main and density rules: 0 markers, run 33, again in run 36 (main rules first finished on run 11, 0 markers). The kit's extra rules, outside sign-off by 35 windows with a 30 um halo: 0 markers, run 35 on run 33's GDS, again in run 36
+     - ``make check-final-layout`` (back-to-back gaps of 2 um or more, 10 um halos): pass, run 33. DRC of the filled GDS in sign-off, the kit's main and density rules: 0 markers, run 33, again in run 36 (main rules first finished on run 11, 0 markers). The kit's extra rules, outside sign-off by 35 windows with a 30 um halo: 0 markers, run 35 on run 33's GDS, again in run 36. On the hand-off of release 1.0 (run 41): check-final-layout pass, sign-off DRC 0 markers, extra rules 0 markers in 35 windows, antenna deck 0 markers
    * - R9
      - high
      - Five taps sharing current evenly understate the mid-east and mid-west taps by up to 35%.
      - Taps sized for 75 mA (9.4 um TopMetal2, 15 TopVia2 cuts, 10 um TopMetal1).
-     - ``make check-supply-em`` at 1.25 times the workload peak, fed at the five taps of each rail: pass at 388.0 mW, worst 44.2% of the DC limit (Metal1 rail), TopMetal2 24.8%, run 33, again in run 36
+     - ``make check-supply-em`` at 1.25 times the workload peak, fed at the five taps of each rail: pass at 388.0 mW, worst 44.2% of the DC limit (Metal1 rail), TopMetal2 24.8%, run 33, again in runs 36 and 41 (worst tap 68.8 mA in run 41)
    * - R10
      - medium
      - Without horizontal supply above Metal1 in the north band, the drop at mid north edge is 27.7 mV against 24 mV.
      - Horizontal supply in the band, TopMetal1 at about 30% per rail, about 150 Via4 cuts per SRAM rail.
-     - ``make ir-floorplan`` on the full-size floorplan, in CI: 4.69 mV (VDD) and 4.83 mV (VSS) at the plan's 250 mW, worst at mid north edge (Wimble-STCH floorplan and power grid description, section 6). Sign-off IR drop at the workload power: 0.66% at 310.43 mW, run 33
+     - ``make ir-floorplan`` on the full-size floorplan, in CI: 4.69 mV (VDD) and 4.83 mV (VSS) at the plan's 250 mW, worst at mid north edge (Wimble-STCH floorplan and power grid description, section 6). Sign-off IR drop at the workload power: 0.66% at 310.43 mW, run 33; 0.66% at 310.4 mW, run 41
    * - R11
      - medium
      - SRAM input hold (1.01 ns at slow) exceeds what a staging register beside the pin gives.
      - Hold met by delay cells from hold repair, counted in the cell budget, kept after the clock tree's repair inserted 1,304 hold buffers, about 4% of the cells (run 3). SRAM clock advance within 0.3 ns.
-     - the cell count after the clock tree's hold repair (run 3). Sign-off hold met at every corner and mode, +0.058 ns worst, run 33; SRAM clock advance 0.282 ns at slow, 0.193 ns typical, 0.139 ns fast (``make check-clock-latency``), run 33, again in run 36
+     - the cell count after the clock tree's hold repair (run 3). Sign-off hold met at every corner and mode, +0.058 ns worst, run 33; SRAM clock advance 0.282 ns at slow, 0.193 ns typical, 0.139 ns fast (``make check-clock-latency``), run 33, again in run 36; hold +0.059 ns worst and the same advance, run 41
    * - R12
      - medium
      - Scanned registers at 63.5 um2 put the cells at 0.73 to 0.79 mm2, so the 5.59 mm2 outline starts at 57%.
      - The outline estimate is 6.0 mm2, fixed from the first synthesis.
-     - utilization at the first synthesis, 53% at global placement (run 1); ``make check-floorplan`` in CI holds the floorplan within 3 points of 53%, and ``make check-final-layout`` the final layout at 63% or less: 57.3%, run 33
+     - utilization at the first synthesis, 53% at global placement (run 1); ``make check-floorplan`` in CI holds the floorplan within 3 points of 53%, and ``make check-final-layout`` the final layout at 63% or less: 57.3%, run 33, again in run 41
    * - S1
      - high
      - With the local record absent, the record has no tag, so partner cells in crossings with a tag other than 0 fail the tag check and are lost.

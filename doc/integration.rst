@@ -18,10 +18,11 @@ pin order frozen with the RTL (section 10). The ports, formats and registers
 are given in the Wimble-STCH interface specification, and the floorplan and
 grid in the Wimble-STCH floorplan and power grid description.
 
-The figures in these notes are those of run 33, the hand-off that the
-sign-off command passed, unless another run is named. Run 36 rebuilt that
-hand-off from an empty build folder, byte for byte, and gave the same
-figures.
+The hand-off of release 1.0 is run 41's: run 33's routed database (rebuilt
+byte for byte by runs 36 and 39 from an empty build folder) through the
+antenna stage of section 8, then fill. The figures in these notes are run
+41's unless another run is named; run 33's figures are those of the same
+layout before the antenna stage.
 
 2. Views
 ========
@@ -57,6 +58,8 @@ The views are listed below with their source and corners.
    ``stch_slow.spef``  parasitics                       nominal extraction x 1.12        slow
    ``stch_typ.spef``                                    nominal extraction               typical
    ``stch_fast.spef``                                   nominal extraction x 0.88        fast
+   ``stch.spef``       the nominal parasitics, the      final database's extraction      typical
+                       same file as ``stch_typ.spef``
    ``stch_func.sdc``   constraints of the func mode     ``constraints/``
    ``stch_shift.sdc``  constraints of the shift mode    ``constraints/``
    ``pin_order.txt``   north-edge pin order, slot by    ``flow/pin_order.txt``
@@ -73,8 +76,8 @@ The views are listed below with their source and corners.
 
 The parasitics of each corner are scaled as the sign-off command times
 them, so a chip timed with these files sees the block as it was signed off.
-The views of release 1.0 are those that the release run writes, and their
-figures follow from the release run.
+The views of release 1.0 are those that run 41 wrote; their sizes are given
+in its run record (closure, section 6).
 
 The abstract that ``write_abstract_lef`` gives has no antenna entries, so a
 chip's router would see no gate behind an input and no driver behind an
@@ -104,31 +107,35 @@ The block has two clocks, asynchronous to each other, as listed below.
    ============ ======================== =========== ===================
 
 The ``core_clk`` tree of the hand-off gives the figures below at each
-corner (run 33, ``make check-clock-latency``; 8,994 sinks). The SRAM clock
+corner (run 41, ``make check-clock-latency``; 8,994 sinks; run 33 gave the
+same to the picosecond but 1.201 and 0.191 ns fast, where it read 1.202
+and 0.192). The SRAM clock
 advance is the lead of an SRAM's clock pin over its capture registers.
 
-.. table:: core_clk tree, run 33
+.. table:: core_clk tree, run 41
 
    ========= ============= ========== ===================
    Corner    Insertion     Skew       SRAM clock advance
    ========= ============= ========== ===================
    slow      2.659 ns      0.453 ns   0.282 ns
    typical   1.710 ns      0.258 ns   0.193 ns
-   fast      1.202 ns      0.192 ns   0.139 ns
+   fast      1.201 ns      0.191 ns   0.139 ns
    limit     3.0 ns        0.6 ns     0.3 ns
    ========= ============= ========== ===================
 
-The worst clock slew is 0.210 ns at slow, against 0.6 ns (run 33, ``make
-check-clock-slew``). The ``ring_clk`` tree's insertion and skew at the
-hand-off are not given by the run records. The Liberty views carry both
-trees in their arcs.
+The ``ring_clk`` tree (393 sinks) gives an insertion of 1.255 ns and a skew
+of 0.181 ns at slow, 0.805 and 0.107 ns typical, and 0.560 and 0.077 ns
+fast (run 41). The worst clock slew is 0.210 ns at slow, against 0.6 ns
+(run 41, ``make check-clock-slew``). The Liberty views carry both trees in
+their arcs.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore deliver each clock to its
 port early by the block's own insertion delay, so that the block's
 registers and the chip's registers on the other side of each port see the
 same edge. For ``core_clk`` that lead is about 2.66 ns at slow, 1.71 ns
-typical and 1.20 ns fast. Whatever skew the chip's balancing leaves is
+typical and 1.20 ns fast, and for ``ring_clk`` about 1.26 ns, 0.81 ns and
+0.56 ns. Whatever skew the chip's balancing leaves is
 charged to the outside budgets of section 5.
 
 The views hold no driving cell at the clock ports, because the chip's own
@@ -198,20 +205,39 @@ chip's own rules. The tap centres are given below.
    ====== ====================== ======================
 
 The sign-off figures of the supply are given below. The peak is the
-testbench's full-occupancy workload, which draws 310.43 mW at the typical
-corner.
+testbench's full-occupancy workload (bench ``test=workload``, func mode),
+which draws 310.4 mW at the typical corner in the sign-off run (155.1 mW in
+the SRAMs, 155.3 mW in the logic).
 
-.. table:: Supply at sign-off
+.. table:: Supply at sign-off, run 41
 
    =============================== ================================ ================= ===========================
    Item                            Measured                         Limit             Run
    =============================== ================================ ================= ===========================
-   static IR drop, worst rail      0.66% at 310.43 mW               1.6% at workload  run 33 sign-off
-                                                                    power
-   supply electromigration at      44.2% of the LEF DC limit        50%               ``make check-supply-em``,
-   1.25 times peak (388.0 mW)      worst (Metal1 rail),                               run 33; run 36 gave the
-                                   TopMetal2 24.8%                                    same
+   static IR drop, worst rail      0.66% at 310.4 mW: VDD 7.92 mV   1.6% at workload  run 41 sign-off and
+                                   at (1,679.02, 989.87) um, VSS    power             ``stch_ir.rpt``
+                                   7.84 mV at (2,046.00,
+                                   1,644.69) um
+   supply electromigration at      44.2% of the LEF DC limit        50%               ``make check-supply-em``
+   1.25 times peak (388.0 mW)      worst (Metal1, VDD), TopMetal2                     and ``stch_em.rpt``,
+                                   24.8% (VSS), worst tap 68.8 mA                     run 41; run 33 gave the
+                                   (VSS, south middle)                                same worst densities
    =============================== ================================ ================= ===========================
+
+At the peak the ten taps carry the currents below (``stch_ir.rpt``, run
+41): the two rails carry 258.7 mA each, and no tap more than 55.0 mA,
+against the 75 mA that each tap is sized for. At 1.25 times the peak the
+largest is 68.8 mA.
+
+.. table:: Tap currents at the peak, run 41, mA
+
+   ====== ======= ======= ============ ============ ============
+   Rail   mid-    mid-    south, west  south,       south, east
+          east    west                 middle
+   ====== ======= ======= ============ ============ ============
+   VDD    54.2    50.5    48.7         54.6         50.7
+   VSS    53.9    49.6    49.0         55.0         51.2
+   ====== ======= ======= ============ ============ ============
 
 A static drop scales with the current, so the block's 0.66% at the
 workload power is 0.66% x 1.25 = 0.83% at 1.25 times peak. The
@@ -221,9 +247,9 @@ at most 2% less 0.83%, that is 1.17% (14.0 mV of 1.2 V), between its supply
 and the block's taps at 1.25 times the block's peak, or 0.94% at the
 workload power.
 
-The reports ``stch_ir.rpt`` and ``stch_em.rpt`` give the worst points, the
-current of each tap and the worst tap. Their figures follow from the release
-run.
+The reports ``stch_ir.rpt`` and ``stch_em.rpt`` name the run folder, the
+database, the parasitics and the workload power file they read, and give
+the worst points, the current of each tap and the worst tap.
 
 7. Test
 =======
@@ -244,10 +270,12 @@ shift at 25 MHz. The chains are given below.
 
 The chains are stitched by placed location and never mix clocks. The
 ``core_clk`` chains differ in length by at most one register, a rule that
-``make check-final-layout`` holds on the hand-off database. No run record
-gives the chain lengths, and ``make scan-shift`` lists them from the final
-database (``build/final_checks/scan_chains.txt``). In run 33 all 16 chains
-were flushed through the final netlist with 0 wrong bits.
+``make check-final-layout`` holds on the hand-off database. ``make
+scan-shift`` lists the chains from the final database
+(``build/final_checks/scan_chains.txt``): chains 0 to 4 hold 596 registers
+each, chains 5 to 14 hold 595 and chain 15 holds 393, 9,323 in all (run
+41). In run 41 all 16 chains were flushed through the final netlist with 0
+wrong bits.
 
 The memory BIST controller runs March C- over all 16 SRAMs at once, on
 ``core_clk``. It is started over the register ring by a write of 1 to
@@ -264,29 +292,57 @@ final netlist (run 33's sign-off, gate level 16 of 16).
 
 An input port takes the chip's wire on its outside, which the block's own
 antenna check never sees. The antenna stage (``make antenna``) therefore
-places an antenna diode (``sg13g2_antennanp``) in the core row beside the pin
-of each input port that reaches a gate, so that the input is protected
-whatever wire the chip adds. The 102 reserved input bits reach no gate and
-get no diode.
+gives every input port that reaches a gate an antenna diode
+(``sg13g2_antennanp``) on its net, so that the input is protected whatever
+wire the chip adds: the chip's wire is etched after every layer of the
+block, so a diode anywhere on the port's net drains it. The diode stands
+in the core row beside the gate nearest the pin, the port's buffer as a
+rule, so that it also joins that gate on the lowest layers. In run 41, 421
+inputs got a diode from the stage and 21 already had one from the flow's
+own antenna repair: 442 of 442 inputs that reach a gate. Of these diodes
+424 lie within 20 um of a gate of their net, and the farthest 26.5 um. The
+102 reserved input bits reach no gate and get no diode.
 
 The clock ports ``core_clk`` and ``ring_clk`` get no diode, so that their
 twice-width trunk wiring stays as routed. The chip must protect these two
 nets itself, with its clock driver at the port or with a diode of its own,
 from the gate area and wire area that the abstract gives for them.
 
-The same stage places a diode beside every gate whose ratio by
+The same stage gives a diode to every gate whose ratio by
 ``check_antennas`` lies within 10% of its limit. The kit's antenna deck
 counts more metal than ``check_antennas`` on the same net, the gates'
-Metal1 pins and the port's pin shape. On ``local_data[1]`` this added 5.4 to
-the ratio and put its gate at 200.19 against 200 in the deck, where
-``check_antennas`` read 194.79 (run 37). The nets that gain a diode are
-routed again with every other net held. ``make check-antenna-margin``
-requires a diode on every such input and no gate within the margin on the
-hand-off database, and it must fail on the trunk stage's database, which
-has neither. The abstract's diffusion area of each protected input includes
-its diode, so the chip's antenna check credits it.
+Metal1 pins and the port's pin shape: on ``local_data[1]`` this added 5.4
+to the ratio and put its gate at 200.19 against 200 in the deck, where
+``check_antennas`` read 194.79 (run 37), and over the 165 nets above 150
+without a diode it adds at most 5.7 (2.9% of the limit; run record
+closure, section 2). The margin of 10% is over three times that. The nets
+that gain a diode are routed again with every other net held, and the
+stage runs again on its result until no gate is left in the band (run 41:
+46 gates in the first pass, 1 in the second, none in the third).
 
-The figures of this stage follow from the release run.
+The result on the hand-off (run 41):
+
+.. table:: Antennas of the hand-off, run 41
+
+   ======================================= ================================
+   Item                                    Figure
+   ======================================= ================================
+   ``check_antennas``                      0 violations; 0 gates within 10%
+                                           of the limit, the closest at
+                                           89.6% (``fanout5523/A``, 179.19
+                                           on Metal3)
+   kit's antenna deck as shipped           0 markers
+   strict form of the deck                 0 markers, no gate over 200
+   inputs with a diode                     442 of 442 that reach a gate
+   ======================================= ================================
+
+``make check-antenna-margin`` requires a diode on every such input and no
+gate within the margin on the hand-off database, and it must fail on the
+trunk stage's database, which has neither. ``make antenna-drc``, part of
+``make signoff``, fails on any marker of the deck as shipped and on any
+gate of the strict form over 220. The abstract's diffusion area of each
+protected input includes its diode, so the chip's antenna check credits
+it.
 
 9. Known limitations
 ====================
@@ -299,30 +355,31 @@ its figure and the run that gave it.
    ==================================== ===================================== ==========================
    Limitation                           Figure                                Run
    ==================================== ===================================== ==========================
-   setup margin of one SRAM's read      +0.018 ns at slow,                    run 33 sign-off
+   setup margin of one SRAM's read      +0.018 ns at slow,                    run 41 sign-off
    paths                                ``u_local_memory.g_slot[2]``
-   SRAM clock advance near its limit    0.282 ns at slow against 0.3 ns       run 33
-   fill not seen by the sign-off        setup +0.009 ns at slow with the      ``make fill-timing``,
-   extraction                           fill tied to ground (upper bound),    run 33
+   SRAM clock advance near its limit    0.282 ns at slow against 0.3 ns       run 41
+   hold margin at fast                  +0.059 ns, ``scan_in[1]`` into a      run 41 sign-off
+                                        scan input
+   fill not seen by the sign-off        setup +0.020 ns at slow with the      ``make fill-timing``,
+   extraction                           fill tied to ground (upper bound),    run 41
                                         +0.018 ns without
    Activ density at its minimum         35.04% global against 35%, no free    run 33 sign-off
                                         area left for more fill
-   kit's extra DRC rules outside        0 markers in 35 windows with a 30 um  run 35 on run 33's GDS;
-   sign-off, run by windows, not as     halo, all 272 rules                   run 36 again
+   kit's extra DRC rules outside        0 markers in 35 windows with a 30 um  run 41
+   sign-off, run by windows, not as     halo, all 272 rules
    one flat run
-   kit's antenna deck outside           1 gate over as shipped:               run 37 on run 36's GDS
-   sign-off                             ``local_data[1]`` at 200.19 against
-                                        200; strict form 3 gates, at most
-                                        202.38 (220 allowed)
-   mutants that no port check reaches   29 of 30 and 19 of 20 caught;         run 33 sign-off
+   kit's antenna deck outside           0 markers as shipped, 0 gates over    run 41
+   sign-off, in ``make signoff``        200 in the strict form
+   clock ports without a diode          ``core_clk`` and ``ring_clk``: the    run 41
+                                        chip protects them (section 8)
+   mutants that no port check reaches   29 of 30 and 19 of 20 caught;         run 41 sign-off
                                         survivors 12 and 92 (Wimble-STCH
                                         verification plan, section 6)
    ==================================== ===================================== ==========================
 
-The antenna stage of section 8 addresses the antenna deck's marker, and its
-result follows from the release run. The bench cannot inject a memory fault,
-so the ``BIST_FAIL`` bits and a failing pass bit are never seen set in
-simulation (Wimble-STCH verification plan, section 7).
+The bench cannot inject a memory fault, so the ``BIST_FAIL`` bits and a
+failing pass bit are never seen set in simulation (Wimble-STCH verification
+plan, section 7).
 
 10. RTL freeze
 ==============

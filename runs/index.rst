@@ -21,7 +21,7 @@ kit's antenna deck marks. The first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
 11). ``signoff.csv`` is written by the sign-off command
 (``signoff run signoff/stch.toml --record``), not by hand; the committed
-file is that of run 33's whole run.
+file is that of run 41's whole run.
 
 .. table:: Runs
 
@@ -66,13 +66,21 @@ file is that of run 33's whole run.
    36 single_rebuild sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
    37 antenna        antenna deck  -            -           -             -        1 gate     30,523 -
    38 antenna        views         -            -           -             -        -          30,523 -
+   39 closure        trunk         -            -           -             0        -          30,523 -
+   40 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,430
+   41 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320
+   42 closure        release       +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============
 
 2. Notes on the hand-off
 ========================
 
-Run 33 (commit ``04446e7``) is the hand-off. Commits after ``04446e7`` up
-to run 38 change no stage of the flow up to the fill. Commit ``4bcdd82``
+Run 41 (commit ``2bea323``) is the hand-off of release 1.0: run 33's
+routed database through the antenna stage, then fill (record
+``closure``). Before it, run 33 (commit ``04446e7``) was the hand-off.
+Commits after ``04446e7`` up to run 38 change no stage of the flow up to
+the fill; commits ``aeb9fa4`` and ``2bea323`` add the antenna stage after
+the trunk stage (runs 40 and 41). Commit ``4bcdd82``
 pins the leaf and trunk stages to the 4 threads that runs 33 and 34 used,
 because the detailed router's result depends on the thread count. Commits
 ``c963038`` and ``d3c9c84`` add the abstract's antenna entries to the views
@@ -82,7 +90,7 @@ README.
 
 The kit's main DRC rules passed with no marker in sign-off on run 11, the
 first whole sign-off run that finished (21 minutes in all), and on runs 12
-to 19, 21, 22, 25, 27 and 33. Run 20 failed the Metal5 window density
+to 19, 21, 22, 25, 27, 33, 36, 40 and 41. Run 20 failed the Metal5 window density
 (M5Fil.h). The two parts of the kit's extra rules that ran flat on one
 thread each had finished 16 of their 179 rules in 4 h 32 min on run 8's
 layout, and did not finish within the session.

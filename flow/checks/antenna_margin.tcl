@@ -16,7 +16,7 @@
 # nearest gate of its net, and how many lie within 20 um. (The first form of
 # this check required 20 um; on run 40's database 18 input diodes, which the
 # legalizer had moved out of the full rows of hold buffers along the top
-# edge, lay 20 to 25.6 um from their gates.)
+# edge, lay more than 20 um, up to 26.5 um, from their gates.)
 # The verbose report goes to ANTENNA_MARGIN_REPORT.
 
 source [file join [file dirname [info script]] .. antenna_band.tcl]

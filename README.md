@@ -11,67 +11,69 @@ two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
 ![Routed block](doc/stch_routed.png)
 
-The picture is the routed GDS of run 33 (the hand-off) before fill, with
-the TopMetal supply grid hidden (`make layout-image-final`).
+The picture is the hand-off GDS of run 41 before fill, with the TopMetal
+supply grid hidden (`make layout-image-final`).
 
 ## Status
 
-Run 33 is the hand-off: run 15's routed and repaired database through the
-SRAM clock leaf and trunk stages of commit `04446e7`, then fill. It gives
-**SIGNOFF PASS** (28 checks), and every project check passes on it.
-Run 36, one `make signoff NUM_CORES=8` from an empty build folder at commit
-`4bcdd82`, rebuilt run 33's hand-off byte for byte, gave SIGNOFF PASS again
-(29 checks, the record of run 33 included), passed every project check and
-ended with exit status 0. The figures below are run 33's, from commit
-`04446e7`, unless a row names another run. `runs/signoff.csv` is run 33's
-record, and `runs/` holds the table of every run and a record of each.
+**Release 1.0 is signed off.** Run 41 (commit `2bea323`) rebuilt the
+hand-off from run 33's routed database through the new antenna stage and
+gave **SIGNOFF PASS** (28 checks) with every project check, supply
+electromigration, the kit's extra DRC windows and the kit's antenna deck
+passing, each with its failing case failing, and exit status 0. Run 42,
+`signoff run signoff/stch.toml --release` on run 41's build at commit
+`5104ad6`, with `signoff/pending` empty, gave **SIGNOFF PASS** under the release bars (30 checks passed, the lock and the record of run 41 included). What stays open
+is listed under Open.
 
-Two checks of the kit's decks run outside the sign-off command. The extra
-DRC rules, run by windows, find no marker (run 35). The antenna deck marks
-one gate (run 37), which stays open in `signoff/pending`. An antenna stage
-that protects every input but the clocks, and the release run that signs it
-off, follow (see Release below).
+The figures below are run 41's, from commit `2bea323`, unless a row names
+another run. Run 41 is run 33's routed database (rebuilt byte for byte by
+run 36 from an empty build folder) through the antenna stage, then
+fill, the views and every check of `make signoff`. `runs/signoff.csv` is
+run 41's record, and `runs/` holds the table of every run and a record of
+each (`runs/closure.rst` for runs 39 to 42).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 33 |
-| One `make signoff` from an empty build folder | exit status 0 | exit status 0, SIGNOFF PASS (29 checks), run 33's hand-off byte for byte | run 36, commit `4bcdd82` |
-| Throughput | 100% | 100.00% (`test=workload`) | run 33 sign-off |
-| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16, SRAM enable rule at 352 `BIST_EN` changes | run 33 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification plan) | run 33 sign-off |
-| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 33 sign-off |
-| Cells at RTL freeze | about 32,000 | 33,031 synthesized, 30,523 without buffers | run 8 synthesis |
-| Utilization | 53% at start, 63% at most at the end | 57.3% at the final layout | `make check-final-layout`, run 33 |
-| Setup, slow corner | 0 | +0.018 ns (`u_local_memory.g_slot[2]` read path) | run 33 sign-off |
-| Hold, recovery, all corners and modes | 0 | met; hold +0.058 ns, recovery +1.312 ns | run 33 sign-off |
-| Slew and capacitance | Liberty limits | met at every corner and mode | run 33 sign-off |
-| Port buffers | every port | pass | run 33 sign-off |
-| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.659 / 0.453 ns slow, 1.710 / 0.258 typical, 1.202 / 0.192 fast | `make check-clock-latency`, run 33 |
-| SRAM clock advance | 0.3 ns | 0.282 ns slow, 0.193 typical, 0.139 fast | `make check-clock-latency`, run 33 |
-| Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 33 |
-| Trunk width | 2x minimum above leaves | 2.00 times minimum at the narrowest; 0 narrow segments, 0 pin tapers on 982 trunk nets | `make check-trunk-width`, run 33 |
-| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 33 sign-off |
-| DRC, the kit's main and density rules | 0 | 0 markers (back end, front end, wells, density) on the filled GDS | run 33 sign-off |
-| DRC, the kit's extra rules (outside sign-off) | 0 | 0 markers, all 272 rules, 35 flat windows with a 30 um halo | `make drc-extra`, run 35 on run 33's GDS |
-| Antennas, the kit's deck on the GDS (outside sign-off) | 200 (Ant.b) | **1 gate over**: input port net `local_data[1]` at 200.19 (check_antennas: 194.79); strict form 3 gates, at most 202.38 | `make antenna-decks-run`, run 37 on run 36's GDS |
-| Global density with fill | kit's ranges | Activ 35.04%, GatPoly 19.43%, Metal1 to Metal5 40.41% to 44.39% | run 33 sign-off |
-| Setup at slow with the fill tied to ground (upper bound) | 0 | +0.009 ns, against +0.018 ns without fill | `make fill-timing`, run 33 |
-| Power at the full-occupancy workload | | 310.43 mW at typical | run 33 sign-off |
-| Static IR drop, five taps a rail | 2% at 1.25 times peak (1.6% at workload power) | 0.66% at workload power | run 33 sign-off |
-| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1 rail), TopMetal2 24.8%, at 388.0 mW from a 310.4 mW workload peak | `make check-supply-em`, run 33 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest wide pair 7.00 um | `make check-final-layout`, run 33 |
-| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 33 |
-| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 33 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 41 |
+| Release verdict (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks passed, release bars applied, `signoff/pending` empty | run 42 |
+| Die area (goal) | 6,140,000 um2 at most | 6,135,357 um2 (3,490.56 x 1,757.70 um) | run 41 sign-off |
+| Throughput | 100% | 100% (`test=workload`) | run 41 sign-off |
+| Bench, gate level, BIST of 16 SRAMs on the final netlist | pass | bench 12 of 12, gate level 16 of 16 | run 41 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20; survivors 12 and 92 reach no port check (verification plan) | run 41 sign-off |
+| Coverage, equivalence, RTL match, crossings, structure | pass | pass | run 41 sign-off |
+| Cells at RTL freeze | about 32,000 | 33,015 synthesized, 30,523 without buffers | run 41 sign-off |
+| Utilization | 53% at start, 63% at most at the end | 57.3% at the final layout | `make check-final-layout`, run 41 |
+| Setup, slow corner | 0 | +0.018 ns (`u_local_memory.g_slot[2]` read path) | run 41 sign-off |
+| Hold, all corners and modes | 0 | met; hold +0.059 ns, recovery +1.310 ns, removal +0.549 ns | run 41 sign-off |
+| Slew, capacitance, port buffers | Liberty limits, every port | met | run 41 sign-off |
+| Clock insertion and skew, core_clk | 3.0 ns, 0.6 ns | 2.659 / 0.453 ns slow, 1.710 / 0.258 typical, 1.201 / 0.191 fast | `make check-clock-latency`, run 41 |
+| SRAM clock advance | 0.3 ns | 0.282 ns slow, 0.193 typical, 0.139 fast | `make check-clock-latency`, run 41 |
+| Clock slew | 0.6 ns slow | 0.210 ns worst | `make check-clock-slew`, run 41 |
+| Trunk width | 2x minimum above leaves | 2.00 times minimum; 0 narrow segments, 0 pin tapers on 982 trunk nets | `make check-trunk-width`, run 41 |
+| Routing, antennas, LVS | 0 | 0 markers, 0 antenna violations, LVS 10 of 10 on the filled GDS | run 41 sign-off |
+| DRC, the kit's main and density rules | 0 | 0 markers on the filled GDS | run 41 sign-off |
+| DRC, the kit's extra rules (outside sign-off) | 0 | 0 markers, all 272 rules, 35 flat windows with a 30 um halo | `make drc-extra`, run 41 |
+| Antennas, the kit's deck as shipped (outside sign-off) | 0 markers (Ant.b, 200) | 0 markers (run 37, before the antenna stage: 1 gate, `local_data[1]` at 200.19) | `make antenna-drc`, run 41 |
+| Antennas, strict form of the deck | 220 may stand | 0 markers, no gate over 200 (run 37: 3 gates, at most 202.38) | `make antenna-drc`, run 41 |
+| Antenna margin | no gate within 10% of its limit, a diode on each input | 0 gates, closest 89.6%; 442 of 442 inputs | `make check-antenna-margin`, run 41 |
+| Setup at slow with the fill tied to ground (upper bound) | 0 | +0.020 ns, against +0.018 ns without fill | `make fill-timing`, run 41 |
+| Power at the full-occupancy workload | | 310.4 mW at typical | run 41 sign-off |
+| Static IR drop, five taps a rail | 2% at 1.25 times peak (1.6% at workload power) | 0.66% at workload power (VDD 7.92 mV, VSS 7.84 mV) | run 41 sign-off |
+| Supply electromigration at 1.25 times peak | 50% of LEF DC limits | 44.2% worst (Metal1, VDD), TopMetal2 24.8%, at 388.0 mW from a 310.4 mW workload peak; worst tap 68.8 mA | `make check-supply-em`, run 41 |
+| Scan shift of the final netlist | 16 chains | 16 chains flushed, 0 wrong bits | `make scan-shift`, run 41 |
+| Four-state reset simulation | no control output unknown | pass on the final netlist | `make four-state-final`, run 41 |
 
 The sign-off command leaves the kit's extra DRC rules out (`[decks]
 extra_rules = false`), as a release of a block over 10,000 cells does,
 because two parts of them, run flat on one thread each, do not finish within
 a session on this block. So **the sign-off verdict does not cover the kit's
 extra rules**. `make drc-extra` runs the kit's full deck unchanged, flat, on
-7 x 5 windows of the filled GDS, each with a 30 um halo. The windows are not
-one flat run of the whole block, and the record of runs 24 and 35 says where
-they can differ. The fill is added to the GDS alone, so the extraction that
-sign-off times does not see it, and `make fill-timing` bounds its effect.
+7 x 5 windows of the filled GDS, each with a 30 um halo; the windows are not
+one flat run of the whole block (`runs/extra_drc.rst`). The kit's antenna
+deck is not part of the sign-off command either; `make antenna-drc` runs it,
+and both are part of `make signoff`. The fill is added to the GDS alone, so
+the extraction that sign-off times does not see it, and `make fill-timing`
+bounds its effect.
 
 ### Closed
 
@@ -79,37 +81,49 @@ The specification, interface and review documents; the full-size RTL and its
 freeze at commit `d876bab` with the pin order of `flow/pin_order.txt`; the
 reference model and bench; constraints for both modes; the flow from
 synthesis to GDS with scan chains, clock tree, power grid, four repair
-rounds on the routed database, the SRAM clock leaf stage and the trunk
-stage; metal and Activ fill; the hand-off views, with antenna entries in the
-abstract (run 37; `make views` wrote them at commit `b78f220`, run 38); every
-target of the table above but the antenna deck; the project's checks, each
-with its failing case; the kit's extra DRC rules by windows (run 35); one
-`make signoff` from an empty build folder to exit status 0 (run 36); and CI.
-Flat timing across a hierarchy does not apply, because the block is one flat
-level.
+rounds on the routed database, the SRAM clock leaf stage, the trunk stage
+and the antenna stage; metal and Activ fill; the hand-off views with
+antenna entries in the abstract, a supply netlist, corner parasitics and
+the supply reports; every target of the table above; the project's checks,
+each with its failing case; the kit's extra DRC rules by windows and its
+antenna deck inside `make signoff`; and CI. Flat timing across a hierarchy
+does not apply, because the block is one flat level.
 
 ### Open
 
-- The kit's antenna deck, outside sign-off, marks one gate on the input port
-  net `local_data[1]` at 200.19 against 200 (run 37), where `check_antennas`,
-  the sign-off command's antenna check, reads 194.79. The strict form of the
-  deck marks two more gates inside the block, at 200.66 and 202.38, within
-  the 220 that the sign-off tool's notes let stand. `signoff/pending` holds
-  this row alone. The antenna stage answers it, and its figures follow from
-  the release run.
-- Release 1.0 and its sign-off run (see Release below).
+- One `make signoff` from an empty build folder takes about 8 h 20 to 10 hours of
+  machine time here (runs 36, 39 and 41), more than a working session, so it has not run in one piece.
+  Run 39 ran it from an empty folder, cut once by a session's end and
+  resumed in the same folder; its database after repair round three is run
+  36's byte for byte, and run 41 ran the stages after the trunk stage on run
+  36's copy.
+- The four repair rounds on the routed database take about 4 h 50 of the
+  6 h 45 from an empty folder to the trunk stage (run 36: 1 h 03 to 1 h 23
+  each; 1 h 04 to 1 h 34 in run 39, beside other runs), because each
+  routes every signal net again. They follow from timing
+  not being met before routing (run 6 routed at -1.771 ns). Closing timing
+  before routing is the cure, but it changes the layout, so it is not done.
+- The bench cannot inject a memory fault, so the `BIST_FAIL` bits are never
+  seen set in simulation (verification plan, section 7).
 
 ## Release
 
-Release 1.0 is commit `<commit>`, signed off by run `<run>`: one `make
-signoff NUM_CORES=8` from an empty build folder, which gave SIGNOFF PASS
-with every project check passing and ended with exit status 0. Its record
-in `runs/` gives its figures against run 33's. The release adds the antenna
-stage to run 33's flow. It places an antenna diode beside the pin of each
-input port that reaches a gate, except `core_clk` and `ring_clk`, and a
-diode beside every gate within 10% of its antenna limit (integration notes,
-section 8). The hand-off views are those of `build/views`, listed in the
-integration notes, section 2, and the chip team starts from those notes.
+Release 1.0 is the commit tagged `v1.0`. Run 42 signed it off: `signoff
+run signoff/stch.toml --release` at commit `5104ad6`, reading run 41's
+build, gave
+
+    SIGNOFF PASS stch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The commits from `5104ad6` to `v1.0` change only this README, the
+documents, the run records with their probes, and the layout picture; no
+file that the flow or the sign-off command reads (`runs/closure.rst`,
+section 7, lists them). CI passed at `5104ad6` in a clean clone. The
+release adds the antenna stage to run 33's flow: a diode on each input port
+that reaches a gate, except `core_clk` and `ring_clk`, and on every gate
+within 10% of its antenna limit (integration notes, section 8). The
+hand-off views are those of `build/views`, listed with their sources in the
+integration notes, section 2, and with their sizes in `runs/closure.rst`,
+section 6; the chip team starts from the integration notes.
 
 ## Tools
 
@@ -123,14 +137,14 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule, extra DRC rule and antenna deck cases; 873 s in a clean clone at commit `b78f220` with a bare environment (PATH and PDK_ROOT only), beside other runs |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule, extra DRC rule and antenna deck cases; 801 s in a clean clone at commit `5104ad6` with a bare environment (PATH and PDK_ROOT only), beside runs 39, 41 and 42 |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
 | `make eco` | the four repair rounds on the routed database, each with its final report and GDS (variants eco1, eco2, eco3 and eco) |
 | `make leaf` | the leaf stage: a driver of its own beside the SRAM for each SRAM clock pin that the final round left on a trunk net, and the changed nets routed with every other wire held (variant leaf) |
 | `make trunk` | the trunk stage: the clock trunk nets' pin tapers and minimum-area patches widened on the leaf stage's database in two passes, with the signal nets in the way routed again between them, then its final report and GDS (variant trunk) |
-| `make antenna` | the antenna stage: an antenna diode beside the pin of each input port that reaches a gate, except `core_clk` and `ring_clk`, and beside every gate within 10% of its antenna limit by `check_antennas`, the nets that gain one routed with every other wire held, then its final report and GDS (variant antenna, the hand-off); `make check-antenna-margin` holds the hand-off to both rules, and `make check-antenna-margin-case` must fail on the trunk stage's database |
+| `make antenna` | the antenna stage: an antenna diode beside the gate nearest the pin of each input port that reaches a gate and has none, except `core_clk` and `ring_clk`, and beside every gate within 10% of its antenna limit by `check_antennas`, the nets that gain one routed with every other wire held, repeated on its own result until no gate is left within the margin, then its final report and GDS (variant antenna, the hand-off); `make check-antenna-margin` holds the hand-off to both rules, and `make check-antenna-margin-case` must fail on the trunk stage's database |
 | `make fill` | metal and Activ fill added to the hand-off GDS (`antenna/6_final_fill.gds`), which sign-off reads |
 | `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
 | `make views` | the hand-off views in `build/views` but the supply reports, with the filled GDS, timing views written without driving cells at the ports, and the abstract with antenna entries on every signal pin (`make views-lef`; `make views-lef-case` must fail on three damaged abstracts); the views are listed in the integration notes, section 2 |
