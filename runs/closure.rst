@@ -310,5 +310,7 @@ runs 39, 41 and 42.
 
 The release is the commit tagged ``v1.0``. The commits after ``5104ad6``
 change only ``README.md``, ``doc/``, ``runs/`` (this record, the run table
-and the probes of section 2) and the layout picture, none of which the flow
-or the sign-off command reads.
+and the probes of section 2), the layout picture and one comment of
+``flow/checks/antenna_margin.tcl``; the sign-off command reads none of them,
+and no stage of the flow reads any but that comment's script, which is a
+check and no stage.

@@ -115,9 +115,9 @@ build, gave
     SIGNOFF PASS stch: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The commits from `5104ad6` to `v1.0` change only this README, the
-documents, the run records with their probes, and the layout picture; no
-file that the flow or the sign-off command reads (`runs/closure.rst`,
-section 7, lists them). CI passed at `5104ad6` in a clean clone. The
+documents, the run records with their probes, the layout picture and one
+comment of a check's script; no file that a stage of the flow or the
+sign-off command reads (`runs/closure.rst`, section 7). CI passed at `5104ad6` in a clean clone. The
 release adds the antenna stage to run 33's flow: a diode on each input port
 that reaches a gate, except `core_clk` and `ring_clk`, and on every gate
 within 10% of its antenna limit (integration notes, section 8). The
