@@ -163,11 +163,10 @@ stages' routing.
    repair round one (eco1)          1 h 03                 1 h 17 (run 39)
    repair round two (eco2)          1 h 19                 1 h 34 (run 39, beside run 40)
    repair round three (eco3)        1 h 03                 1 h 04 (run 39)
-   repair round four (eco)          1 h 23                 over 1 h 51, not finished at
-                                                           16:10 (run 39, nice 15, beside
-                                                           runs 41 and 42)
-   leaf stage                       4 min                  4 min (run 36)
-   trunk stage                      20 min                 20 min (run 36)
+   repair round four (eco)          1 h 23                 1 h 55 (run 39, resumed, at nice
+                                                           15 beside runs 41 and 42 and CI)
+   leaf stage                       4 min                  2.8 min (run 39)
+   trunk stage                      20 min                 17.9 min (run 39)
    antenna stage                    none                   21.5 min (run 41: three passes
                                                            16.4 min, final report and GDS
                                                            5.1 min)
@@ -207,10 +206,15 @@ the layout, so it is left open (README, Open).
 working session of eight hours, so it cannot run in one piece. Run 39 ran
 it from an empty folder and was cut once by a session's end in repair
 round four; it went on in the
-same folder with the same stages. Its database after repair round three
-(``eco3/6_final.odb``, and ``6_1_fill.odb``) and its netlist are run 36's
-byte for byte (MD5 ``765ac552...`` and ``bad0c2e3...``); the GDS differs
-only in its stream's date.
+same folder with the same stages, through the trunk stage, at 16:35. The
+databases of the base variant, of each repair round, of the leaf stage and
+of the trunk stage, and the trunk stage's netlist and constraints, are run
+36's byte for byte, and so are their SPEF files but for the date line (the
+trunk database's MD5 begins ``d23dfe5b7632``); the GDS files differ only in
+their stream's date. Since run 40's folder is a copy of run 36's, run 41's
+hand-off follows from the same trunk database. Run 39 then went on with
+``make signoff NUM_CORES=8`` in the same folder at commit ``4e15254``
+(section 8).
 
 6. Sign-off of run 41
 =====================
@@ -314,3 +318,10 @@ and the probes of section 2), the layout picture and one comment of
 ``flow/checks/antenna_margin.tcl``; the sign-off command reads none of them,
 and no stage of the flow reads any but that comment's script, which is a
 check and no stage.
+
+8. Run 39's third part
+======================
+
+Run 39 went on at 16:39 with ``make signoff NUM_CORES=8`` in its folder at
+commit ``4e15254``, from the antenna stage on; its result follows in this
+section when it has finished.

@@ -27,7 +27,7 @@ is listed under Open.
 
 The figures below are run 41's, from commit `2bea323`, unless a row names
 another run. Run 41 is run 33's routed database (rebuilt byte for byte by
-run 36 from an empty build folder) through the antenna stage, then
+runs 36 and 39 from an empty build folder) through the antenna stage, then
 fill, the views and every check of `make signoff`. `runs/signoff.csv` is
 run 41's record, and `runs/` holds the table of every run and a record of
 each (`runs/closure.rst` for runs 39 to 42).
@@ -94,9 +94,9 @@ does not apply, because the block is one flat level.
 - One `make signoff` from an empty build folder takes about 8 h 20 to 10 hours of
   machine time here (runs 36, 39 and 41), more than a working session, so it has not run in one piece.
   Run 39 ran it from an empty folder, cut once by a session's end and
-  resumed in the same folder; its database after repair round three is run
-  36's byte for byte, and run 41 ran the stages after the trunk stage on run
-  36's copy.
+  resumed in the same folder; its databases through the trunk stage are
+  run 36's byte for byte, and run 41 ran the stages after the trunk stage
+  on run 36's copy.
 - The four repair rounds on the routed database take about 4 h 50 of the
   6 h 45 from an empty folder to the trunk stage (run 36: 1 h 03 to 1 h 23
   each; 1 h 04 to 1 h 34 in run 39, beside other runs), because each
