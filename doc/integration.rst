@@ -285,7 +285,7 @@ The memory BIST controller runs March C- over all 16 SRAMs at once, on
 While BIST runs, the stitched output is invalid and the partner outputs
 carry on. A run ends within 5,300 ``core_clk`` cycles. The bench bounds one
 run at 5,125 cycles, and BIST passes on all 16 SRAMs in simulation of the
-final netlist (run 33's sign-off, gate level 16 of 16).
+final netlist (run 41's sign-off, gate level 16 of 16, as in run 33).
 
 8. Antenna protection of the inputs
 ===================================
