@@ -323,5 +323,32 @@ check and no stage.
 ======================
 
 Run 39 went on at 16:39 with ``make signoff NUM_CORES=8`` in its folder at
-commit ``4e15254``, from the antenna stage on; its result follows in this
-section when it has finished.
+commit ``4e15254`` (no ``--record``), from the antenna stage on, alone on
+the machine. It ended at 18:17 with exit status 0, 1 h 37 later:
+
+.. code-block:: text
+
+   antenna_stage: pass 3 changes nothing
+   antenna_margin: nets 48985  violations 0  gates within 10% of their limit 0  inputs 442  with a diode 442 (424 within 20 um of a gate, farthest 26.5 um)  pass
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   supply_em: PASS
+   antenna_decks: PASS  (kit 0 markers, strict 0 markers)
+   extra_drc windows 35  halo 30 um  rules 272  markers 0  pass
+   signoff: 18:16:46 end, exit status 0
+
+Its antenna stage's database, netlist and GDS before fill are run 41's
+byte for byte (the SPEF but for its date line, the filled GDS but for its
+stream's date), and the record check found its figures equal to run 41's
+committed record. Every view in ``build/views`` is run 41's byte for byte
+but the GDS and SPEF files (dates) and the two supply reports, which name
+their own run folder. Stage times: the antenna stage 23.7 min to its GDS
+(its three passes 18.5 min),
+the sign-off command 39.5 min, the project checks 11.6 min, the antenna
+deck 34.4 min, the extra DRC windows 1 h 12, supply electromigration 7.3
+min and the supply reports 13.4 min.
+
+So every stage of ``make signoff NUM_CORES=8`` ran from an empty build
+folder in run 39, in three parts in one folder, and gave release 1.0's
+hand-off byte for byte with every check passing; it did not run in one
+piece.

@@ -66,7 +66,7 @@ file is that of run 41's whole run.
    36 single_rebuild sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,036,810
    37 antenna        antenna deck  -            -           -             -        1 gate     30,523 -
    38 antenna        views         -            -           -             -        -          30,523 -
-   39 closure        trunk         -            -           -             0        -          30,523 -
+   39 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320
    40 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,430
    41 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320
    42 closure        release       +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320

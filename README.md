@@ -93,10 +93,10 @@ does not apply, because the block is one flat level.
 
 - One `make signoff` from an empty build folder takes about 8 h 20 to 10 hours of
   machine time here (runs 36, 39 and 41), more than a working session, so it has not run in one piece.
-  Run 39 ran it from an empty folder, cut once by a session's end and
-  resumed in the same folder; its databases through the trunk stage are
-  run 36's byte for byte, and run 41 ran the stages after the trunk stage
-  on run 36's copy.
+  Run 39 ran it from an empty folder in three parts in one folder (cut once
+  by a session's end, and stopped once after the trunk stage to take the
+  antenna stage's passes), and gave run 41's hand-off byte for byte with
+  SIGNOFF PASS and every check passing, exit status 0.
 - The four repair rounds on the routed database take about 4 h 50 of the
   6 h 45 from an empty folder to the trunk stage (run 36: 1 h 03 to 1 h 23
   each; 1 h 04 to 1 h 34 in run 39, beside other runs), because each
