@@ -312,7 +312,8 @@ and found all 20 items within it. CI (``.ci/run`` with only ``PATH`` and
 ``PDK_ROOT`` set, in a clean clone of ``5104ad6``) passed in 801 s beside
 runs 39, 41 and 42.
 
-The release is the commit tagged ``v1.0``. The commits after ``5104ad6``
+Release 1.0 is commit ``5104ad6``; the tag ``v1.0`` marks the commit that
+completes its documents. The commits after ``5104ad6``
 change only ``README.md``, ``doc/``, ``runs/`` (this record, the run table
 and the probes of section 2), the layout picture and one comment of
 ``flow/checks/antenna_margin.tcl``; the sign-off command reads none of them,

@@ -108,13 +108,13 @@ does not apply, because the block is one flat level.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Run 42 signed it off: `signoff
-run signoff/stch.toml --release` at commit `5104ad6`, reading run 41's
-build, gave
+Release 1.0 is commit `5104ad6`, signed off by run 42: `signoff run
+signoff/stch.toml --release` at that commit, reading run 41's build, gave
 
     SIGNOFF PASS stch: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The commits from `5104ad6` to `v1.0` change only this README, the
+The tag `v1.0` marks the commit that completes its documents. The
+commits from `5104ad6` to `v1.0` change only this README, the
 documents, the run records with their probes, the layout picture and one
 comment of a check's script; no file that a stage of the flow or the
 sign-off command reads (`runs/closure.rst`, section 7). CI passed at `5104ad6` in a clean clone. The
