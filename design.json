@@ -51,6 +51,7 @@
     "top": "stch_tb",
     "files": [
       "tb/stch_sram_rule_pkg.sv",
+      "tb/stch_sram_fault_pkg.sv",
       "tb/stch_tb.sv"
     ],
     "inc": [],
@@ -66,7 +67,8 @@
       "+test=cases",
       "+test=ring",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,6 +33,7 @@ OP_RELAX       = 0x06
 OP_STEP        = 0x07
 OP_WINDOW      = 0x08
 OP_BIST_GAP    = 0x09
+OP_FAULT       = 0x0A
 OP_STREAM      = 0x10
 OP_CONFIG      = 0x11
 OP_ENTRY       = 0x12
@@ -122,6 +123,13 @@ class Script:
 
     def bist_gap(self, runs):
         self.emit(OP_BIST_GAP, runs)
+
+    def fault(self, number=None, bit=0, value=0):
+        """Stuck read bit in BIST mode of the SRAM with this BIST_FAIL number."""
+        if number is None:
+            self.emit(OP_FAULT, 0xFF)
+        else:
+            self.emit(OP_FAULT, value << 16 | bit << 8 | number)
 
     # Settings sets and the order in which they come into force
     def config(self, settings):
@@ -1299,6 +1307,49 @@ def bist():
 
 
 # ----------------------------------------------------------------------------
+# Run: BIST with a failing SRAM
+# ----------------------------------------------------------------------------
+def bist_faults():
+    s = Script("bist_faults")
+    s.step()
+    s.read(m.BIST_STATUS)
+
+    # One SRAM at a time, with the stuck bit and its value varied, so a run
+    # that leaves the map clear or sets another bit fails. Each start clears
+    # the map of the run before.
+    for number in range(m.LOCAL_SLOTS + 2 * m.PARTNER_SLOTS):
+        s.step()
+        s.fault(number, (7 * number + 3) % 32, number % 2)
+        s.relax()
+        s.write(m.BIST_CONTROL, 1)
+        s.poll(m.BIST_STATUS, m.BIST_BUSY, m.BIST_BUSY)
+        s.poll(m.BIST_STATUS, m.BIST_DONE, m.BIST_DONE | m.BIST_BUSY, tries=800)
+        s.wait_frames()
+        s.require_valid(m.PRIME_LATE)
+        s.read(m.BIST_STATUS, m.BIST_DONE)
+        s.read(m.BIST_FAIL, 1 << number)
+        s.read(m.BIST_CONTROL, 0)
+        s.registers.acknowledge()
+
+    # Without the fault the next run passes and clears the map
+    s.step()
+    s.fault()
+    s.relax()
+    s.write(m.BIST_CONTROL, 1)
+    s.poll(m.BIST_STATUS, m.BIST_BUSY, m.BIST_BUSY)
+    s.poll(m.BIST_STATUS, m.BIST_DONE, m.BIST_DONE | m.BIST_BUSY, tries=800)
+    s.wait_frames()
+    s.require_valid(m.PRIME_LATE)
+    s.read(m.BIST_STATUS, m.BIST_DONE | m.BIST_PASS)
+    s.read(m.BIST_FAIL, 0)
+    s.read(m.BIST_CONTROL, 0)
+    s.registers.acknowledge()
+    s.settle(m.RESET_SETTINGS)
+    s.read_status()
+    s.write_files()
+
+
+# ----------------------------------------------------------------------------
 # Deliberately wrong expectations, to see the bench fail
 # ----------------------------------------------------------------------------
 def broken():
@@ -1339,6 +1390,7 @@ def main():
     ring()
     resets()
     bist()
+    bist_faults()
     broken()
 
 

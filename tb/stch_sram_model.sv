@@ -1,5 +1,5 @@
 // ============================================================================
-// stch_sram_model.sv : two-port SRAM model with the BIST_EN enable rule
+// stch_sram_model.sv : two-port SRAM model with enable rule and read fault
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -41,6 +41,19 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  wire [31:0] B_BIST_BM
 );
 
+  wire [31:0] core_b_dout;
+  int         number;
+
+  initial
+    number = stch_sram_fault_pkg::register_model($sformatf("%m"));
+
+  // Stuck read bit of the bench's fault run. It is applied only while the
+  // SRAM is in BIST mode, so functional reads around the run stay intact.
+  assign B_DOUT = stch_sram_fault_pkg::fault_sram == number && B_BIST_EN
+                ? (stch_sram_fault_pkg::fault_value ? core_b_dout | (32'd1 << stch_sram_fault_pkg::fault_bit)
+                                                    : core_b_dout & ~(32'd1 << stch_sram_fault_pkg::fault_bit))
+                : core_b_dout;
+
   // The kit's behavioural core, connected as in the kit's functional model
   SRAM_2P_behavioral_bm_bist #(
     .P_DATA_WIDTH (32),
@@ -70,7 +83,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     .B_ADDR      (B_ADDR),
     .B_DIN       (B_DIN),
     .B_DLY       (B_DLY),
-    .B_DOUT      (B_DOUT),
+    .B_DOUT      (core_b_dout),
     .B_BM        (B_BM),
     .B_BIST_CLK  (B_BIST_CLK),
     .B_BIST_EN   (B_BIST_EN),

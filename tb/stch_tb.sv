@@ -44,6 +44,7 @@ module stch_tb;
   localparam logic [7:0] OP_STEP        = 8'h07;
   localparam logic [7:0] OP_WINDOW      = 8'h08;
   localparam logic [7:0] OP_BIST_GAP    = 8'h09;
+  localparam logic [7:0] OP_FAULT       = 8'h0A;
   localparam logic [7:0] OP_STREAM      = 8'h10;
   localparam logic [7:0] OP_CONFIG      = 8'h11;
   localparam logic [7:0] OP_ENTRY       = 8'h12;
@@ -933,6 +934,31 @@ module stch_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // SRAM read fault, set in the SRAM model: the number of the SRAM in
+  // BIST_FAIL (none when 0xFF), the data bit and its stuck value
+  function automatic void place_fault(logic [63:0] word);
+    int number;
+
+    number = int'(word[7:0]);
+    if (word[7:0] == 8'hFF) begin
+      stch_sram_fault_pkg::fault_sram = -1;
+      $display("SRAM read fault removed at core edge %0d", core_cycle);
+      return;
+    end
+    if (stch_sram_fault_pkg::unnamed != 0)
+      fail($sformatf("%0d SRAM models carry no SRAM number in their instance name", stch_sram_fault_pkg::unnamed));
+    if (number >= SRAMS || stch_sram_fault_pkg::instances[number] != 1) begin
+      fail($sformatf("SRAM %0d found in %0d SRAM models instead of one", number,
+                     number < SRAMS ? stch_sram_fault_pkg::instances[number] : 0));
+      return;
+    end
+    stch_sram_fault_pkg::fault_bit   = int'(word[12:8]);
+    stch_sram_fault_pkg::fault_value = word[16];
+    stch_sram_fault_pkg::fault_sram  = number;
+    $display("SRAM %0d (%s): read bit %0d stuck at %0d in BIST mode from core edge %0d", number,
+             stch_sram_fault_pkg::places[number], word[12:8], word[16], core_cycle);
+  endfunction
+
   task automatic run_script();
     int          pc;
     logic [63:0] word;
@@ -1019,6 +1045,9 @@ module stch_tb;
           else if (shortest <= (runs - 1) * BIST_MAX)
             fail($sformatf("BIST took at least %0d and at most %0d core cycles, too short for %0d runs",
                            shortest, duration, runs));
+        end
+        OP_FAULT: begin
+          place_fault(word);
         end
         OP_STREAM: begin
           stream = int'(word[55:48]);
