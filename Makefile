@@ -650,7 +650,7 @@ layout-image-final:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/stch_routed.png
 
 # The test command of continuous integration
-ci: bench mutants sram-rule-case drc-extra-case antenna-drc-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
+ci: bench mutants bist-fault-cases sram-rule-case drc-extra-case antenna-drc-case check-scan-case global-place early check-floorplan check-floorplan-cases check-final-layout-case check-scan ir-floorplan ir-floorplan-case four-state four-state-case
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -674,7 +674,7 @@ sram-rule-case:
 	patch -s -d $(SRAM_RULE_CASE) -p1 < tests/cases/sram_function_enable_stuck.patch
 	verilator --binary --timing -j 3 -Wno-fatal -DFUNCTIONAL --top-module stch_tb \
 	  --Mdir $(SRAM_RULE_CASE)/obj -o stch_tb \
-	  $(addprefix $(SRAM_RULE_CASE)/,$(RTL_FILES)) tb/stch_sram_rule_pkg.sv tb/stch_tb.sv \
+	  $(addprefix $(SRAM_RULE_CASE)/,$(RTL_FILES)) tb/stch_sram_rule_pkg.sv tb/stch_sram_fault_pkg.sv tb/stch_tb.sv \
 	  tb/stch_sram_model.sv tb/stch_sram_rule_check.sv \
 	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v > $(SRAM_RULE_CASE)/build.log 2>&1
@@ -686,6 +686,17 @@ sram-rule-case:
 	fi
 	@head -4 $(RULE_ERRORS)
 	@echo "sram_function_enable_stuck.patch: failed on the SRAM enable rule as expected ($$(wc -l < $(RULE_ERRORS)) errors)"
+
+# ----------------------------------------------------------------------------
+# BIST result path
+# ----------------------------------------------------------------------------
+.PHONY: bist-fault-cases
+
+# Sign-off plants each [[fault]] of signoff/stch.toml (BIST compare stuck at
+# pass, fail bits of SRAMs 4 and 12 swapped, pass bit blind to the fail map)
+# in a copy of the project, and each must fail the failing-SRAM bench run
+bist-fault-cases:
+	$(SIGNOFF) --only faults --out $(SIGNOFF_DIR)/faults
 
 # ----------------------------------------------------------------------------
 # Checks of the hand-off netlist

@@ -212,3 +212,18 @@ sources.VDD = [["TopMetal2",  575.78,  32.35], ["TopMetal2", 1731.78,  32.35],
 sources.VSS = [["TopMetal2",  592.78,  15.35], ["TopMetal2", 1748.78,  15.35],
                ["TopMetal2", 2904.78,  15.35], ["TopMetal2",   14.78, 865.35],
                ["TopMetal2", 3448.78, 865.35]]
+
+# ----------------------------------------------------------------------------
+# Faults of the BIST result path, each caught by the failing-SRAM run
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/cases/bist_compare_stuck_pass.patch"
+fails = "bench:run/test=bist_faults"
+
+[[fault]]
+patch = "tests/cases/bist_fail_swapped.patch"
+fails = "bench:run/test=bist_faults"
+
+[[fault]]
+patch = "tests/cases/bist_pass_ignores_fail.patch"
+fails = "bench:run/test=bist_faults"
