@@ -121,9 +121,9 @@ BIST enable (``A_BIST_MEN``, ``B_BIST_MEN``) must be 0. The check sits in the
 project's SRAM model, which wraps the kit's behavioural core with one check
 per port, so it runs unchanged on the RTL and on flat netlists. A change seen
 while the bench holds ``core_rst_n`` low is counted and not judged, because
-the core reset clears ``BIST_EN`` and the enables together. Only the BIST run
-changes ``BIST_EN`` (352 changes judged and 32 in reset in run 17's
-sign-off). The bench fails when fewer than 32 ports carry the check.
+the core reset clears ``BIST_EN`` and the enables together. Only the two BIST
+runs change ``BIST_EN`` (352 changes judged and 32 in reset by ``test=bist``
+in run 17's sign-off). The bench fails when fewer than 32 ports carry the check.
 ``make sram-rule-case`` builds the BIST run with the function enable of left
 queue SRAM 1 stuck at 1 (``tests/cases/sram_function_enable_stuck.patch``),
 which must end in ``BENCH FAIL`` with errors at that SRAM alone.
@@ -151,8 +151,8 @@ start with any record accepted from the third edge on.
 4. Runs
 =======
 
-The bench has eight runs, each named by its plusargs. Together they simulate
-in about 2.6 s with the full design in Verilator. The table below lists what
+The bench has nine runs, each named by its plusargs. Together they simulate
+in about 3 s with the full design in Verilator. The table below lists what
 each run covers and which review finding it answers.
 
 .. table:: Bench runs
@@ -221,6 +221,10 @@ each run covers and which review finding it answers.
                             reset, and one pending when a core reset starts, each run once after it.
                             A core reset after the acknowledge abandons the run and does not rerun
                             it. Partner outputs are checked throughout.
+   ``+test=bist_faults``    Seventeen BIST runs at the reset settings without traffic. Runs 1 to 16  T4
+                            each give one SRAM, in ``BIST_FAIL`` order, a stuck read bit and must
+                            end with exactly that SRAM's bit in ``BIST_FAIL``. The last run has no
+                            fault and must pass with an empty map (section 4.1).
    ======================== ======================================================================== ============
 
 The dense traffic of the alignment, ring, resets and bist runs draws five to
@@ -250,6 +254,59 @@ watchdog ends a run after 5 ms of simulated time. ``+verbose`` adds a line for
 every settings change, for each core reset release and for the first partner
 record after it.
 
+4.1 Failing SRAMs
+-----------------
+
+The run ``+test=bist_faults`` shows that a failing SRAM is reported in its own
+``BIST_FAIL`` bit. The fault is made in the project's SRAM model, so the RTL
+and the netlists run unchanged. The model can force one bit of its port B read
+data (``B_DOUT``) to 0 or to 1. The bench selects the SRAM by its
+``BIST_FAIL`` number, and the bit and its value, through a package that it
+shares with the model (``tb/stch_sram_fault_pkg.sv``). Each model instance
+takes its number from its own hierarchical name, from the bank
+(``u_local_memory``, ``u_left_memory`` or ``u_right_memory``) and the slot
+(``g_slot[k]``), in the order of the Wimble-STCH interface specification,
+section 5.2. Synthesis and OpenROAD keep these names in the netlists. The
+flattened netlists that sign-off simulates add a prefix to the bank name
+(``u_u_local_memory``), which the model accepts. Characters other than digits
+between ``g_slot`` and the slot number are skipped, so an escaped bracket is
+read too. The bench fails when the number it selects is held by no model or by
+more than one, or when any model's name gives no number.
+
+The fault acts only while the SRAM's ``B_BIST_EN`` is high. Functional reads
+before and after each run therefore stay correct, and the stitched output is
+checked around every run as in ``+test=bist``.
+
+The run makes one BIST request for each SRAM k from 0 to 15, with read bit
+7k + 3 (modulo 32) stuck at k modulo 2, so both values and bits in every
+field of the word are used. For each run the bench checks the following over
+the register ring:
+
+- ``BIST_STATUS`` shows busy, and then done with busy clear.
+- ``BIST_STATUS`` then reads exactly done, with pass and acknowledge at 0.
+- ``BIST_FAIL`` reads exactly bit k. The bit of the run before must have been
+  cleared by the start.
+- ``BIST_CONTROL`` reads 0.
+
+A seventeenth run without the fault must read done and pass, with
+``BIST_FAIL`` at 0.
+
+Sign-off plants three faults of the BIST result path, each given as a patch of
+the RTL under ``tests/cases/``, in a copy of the project (``[[fault]]`` in
+``signoff/stch.toml``), and each must make this run fail. The faults are
+listed in the table below. ``make bist-fault-cases`` runs that check alone.
+
+.. table:: Planted faults of the BIST result path
+
+   ================================== ================================================================
+   Patch                              Change
+   ================================== ================================================================
+   ``bist_compare_stuck_pass.patch``  The collar's compare of the captured read data always matches,
+                                      so no fail bit can set.
+   ``bist_fail_swapped.patch``        The fail bits of SRAMs 4 and 12 change places in the status.
+   ``bist_pass_ignores_fail.patch``   The pass bit follows done alone and ignores the fail map.
+   ================================== ================================================================
+
 5. Building and running
 =======================
 
@@ -263,7 +320,7 @@ around the kit's behavioural SRAM core, and the kit's standard-cell model
    CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module stch_tb \
      rtl/stch_pkg.sv rtl/stch_*.sv rtl/stch.sv \
-     tb/stch_sram_rule_pkg.sv tb/stch_tb.sv \
+     tb/stch_sram_rule_pkg.sv tb/stch_sram_fault_pkg.sv tb/stch_tb.sv \
      tb/stch_sram_model.sv tb/stch_sram_rule_check.sv \
      $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
      $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v \
@@ -278,7 +335,7 @@ must end in ``BENCH FAIL`` with four errors. It shows that the checks can fail.
 The test mode rule for the ring input is seen to fail on mutant 91 of the
 sign-off draw, which inverts the bypass of the ring reset synchronizer.
 
-In CI the eight runs are built and judged by the sign-off command, which adds
+In CI the nine runs are built and judged by the sign-off command, which adds
 ``+period_ns`` from the design description.
 
 .. code-block:: sh
@@ -312,13 +369,30 @@ The workload run gives ``throughput_pct`` 100.00 over 1,200 cycles, from
 ``bist_two_runs_cycles`` 10,252, so the request written during a run started
 exactly one more run.
 
+The run ``test=bist_faults`` was added after the table above. With it, all
+nine runs passed in ``signoff run signoff/stch.toml --only lock,design,bench
+-j 2``, in 3.0 s of simulation together. ``test=bist_faults`` simulated 766 us
+in 0.60 s, checked 4,949 stitched records (all empty), 87 register reads and
+1,088 ``BIST_EN`` changes at the SRAM ports, and read each of the 16 fail bits
+set alone, with pass at 0.
+
+``signoff run signoff/stch.toml --only faults`` (149 s) planted the three
+faults of section 4.1 one at a time. Each failed ``test=bist_faults``, and the
+other eight runs passed on every one of them. The compare stuck at pass gave
+32 errors (pass set and an empty map after all 16 runs), the blind pass bit 16
+errors (pass set), and the swapped fail bits 2 errors, in the runs of SRAMs 4
+and 12. The run passed on the unchanged copy.
+
 The mutant check, ``signoff run signoff/stch.toml --only coverage,mutants``,
 catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
 with 99.7% of lines and 99.5% of branches covered (run 17's sign-off). The
 two survivors are listed below with the reason why no check at the ports
 reaches them. Mutant 93 (the function enable of one SRAM collar stuck at 1)
 survived the bench until the SRAM enable rule check was added, and
-``test=bist`` now catches it.
+``test=bist`` now catches it. With ``test=bist_faults`` added, the same check
+(``-j 2``) again caught 29 of 30 and 19 of 20 with the same two survivors,
+and covered 706 of 706 lines and 219 of 219 branches. Its draw holds no
+mutant of the BIST compare, which the planted faults of section 4.1 cover.
 
 .. table:: Surviving mutants
 
@@ -360,8 +434,14 @@ those records against the model instead.
 On the netlists, the sign-off command runs every bench run on the
 synthesized and on the final netlist, from three random starts and from all
 ones, which includes BIST of all 16 SRAMs on the final netlist (16 of 16 in
-runs 8 and 11). The project adds two netlist runs of its own, each with a case that
-must fail.
+runs 8 and 11). ``test=bist_faults`` is one of those runs, so it runs on the
+final netlist in every sign-off run. It has not yet run on a final netlist. It
+passed on the synthesized netlist from all four starts in ``signoff run
+signoff/stch.toml --only gatesim``, with the build folder variable pointing
+at the synthesized netlist and database, and the synthesized database standing
+in for the final one (18 of 18 items). The bench found all 16 SRAMs by name in
+both flattened netlists. The project adds two netlist runs of its own, each
+with a case that must fail.
 
 .. table:: Netlist runs of the project
 
@@ -386,9 +466,10 @@ the synthesized netlist in run 8.
 
 The bench leaves the following untested:
 
-- A failing SRAM. The bench cannot inject a memory fault at the ports, so
-  ``BIST_FAIL`` bits, the pass bit at 0 and the SRAM numbering are never seen
-  set.
+- Memory faults other than one stuck read bit in one SRAM at a time. The
+  model applies the fault only in BIST mode and on port B, so faults in the
+  array, on the write port, between addresses or in several SRAMs at once
+  are not simulated, and no functional read is ever wrong.
 - The exact first stitched record after a core reset, which is free. The
   bench checks the content of every record that leaves from the third edge
   on, and that none from the first two edges leaves.
