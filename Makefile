@@ -179,6 +179,62 @@ $(ECO_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.gds
 	$(call eco_round,eco,$(ECO_RESULTS),$(ECO3_RESULTS),1,ECO_CALIBRATE=1 ECO_RESET_TREE=1 ECO_SRAM_INPUTS=1 ECO_SLOW_DRIVERS=1 ECO_USEFUL_SKEW=1)
 
 # ----------------------------------------------------------------------------
+# Parasitic correlation
+# ----------------------------------------------------------------------------
+# The placement and global-route estimates of a routed run's base variant
+# against the extraction that sign-off times, per routing layer and on the
+# worst setup paths at slow (flow/checks/correlate.tcl, correlate.py). The
+# estimates use CORRELATE_RC, the layer values of the flow by default; the
+# extraction is the base variant's SPEF scaled as sign-off scales it.
+CORRELATE_WORK ?= $(WORK_HOME)
+CORRELATE_RC   ?= $(CURDIR)/flow/layer_rc.tcl
+CORRELATE_OUT  ?= $(CORRELATE_WORK)/reports/ihp-sg13g2/stch/base/correlate
+CORRELATE_BASE  = $(CORRELATE_WORK)/results/ihp-sg13g2/stch/base
+CORRELATE_RUN   = CORRELATE_DIR=$(CORRELATE_OUT) CORRELATE_RESULTS=$(CORRELATE_BASE) \
+                  CORRELATE_SPEF_slow=$(CORRELATE_OUT)/6_final_slow.spef CORRELATE_SPEF_fast=$(CORRELATE_OUT)/6_final_fast.spef \
+                  LAYER_PARASITICS_FILE=$(CORRELATE_RC) \
+                  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                  WORK_HOME=$(CORRELATE_WORK) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/checks/correlate.tcl
+
+.PHONY: correlate
+correlate:
+	mkdir -p $(CORRELATE_OUT)
+	rm -f $(CORRELATE_OUT)/endpoints.txt
+	for pair in $(ECO_CAP_SCALE); do \
+	  python3 flow/scale_spef.py $(CORRELATE_BASE)/6_final.spef $${pair#*:} $(CORRELATE_OUT)/6_final_$${pair%%:*}.spef || exit 1; \
+	done
+	CORRELATE_SESSION=extracted $(CORRELATE_RUN) RUN_LOG_NAME_STEM=correlate_extracted > $(CORRELATE_OUT)/extracted.log 2>&1 \
+	  || { tail -n 20 $(CORRELATE_OUT)/extracted.log; exit 1; }
+	CORRELATE_SESSION=global $(CORRELATE_RUN) RUN_LOG_NAME_STEM=correlate_global > $(CORRELATE_OUT)/global.log 2>&1 & \
+	CORRELATE_SESSION=placement $(CORRELATE_RUN) RUN_LOG_NAME_STEM=correlate_placement > $(CORRELATE_OUT)/placement.log 2>&1; \
+	status=$$?; wait $$! || status=1; \
+	test $$status -eq 0 || { tail -n 20 $(CORRELATE_OUT)/global.log $(CORRELATE_OUT)/placement.log; exit 1; }
+	grep -h "FLW-0944" $(CORRELATE_OUT)/extracted.log $(CORRELATE_OUT)/global.log $(CORRELATE_OUT)/placement.log
+	python3 flow/checks/correlate.py $(CORRELATE_OUT) $(CORRELATE_RC) | tee $(CORRELATE_OUT)/correlate.txt
+
+# ----------------------------------------------------------------------------
+# Routed timing at sign-off's corner scale
+# ----------------------------------------------------------------------------
+# The flow's final report times the nominal extraction at both corners.
+# make timing-scaled VARIANT=name times the variant's SPEF scaled as sign-off
+# scales it (flow/checks/timing_scaled.tcl) and writes its report beside the
+# variant's other reports.
+VARIANT      ?= base
+SCALED_DIR    = $(WORK_HOME)/results/ihp-sg13g2/stch/$(VARIANT)
+SCALED_REPORT = $(WORK_HOME)/reports/ihp-sg13g2/stch/$(VARIANT)/timing_scaled.rpt
+
+.PHONY: timing-scaled
+timing-scaled:
+	mkdir -p $(dir $(SCALED_REPORT))
+	for pair in $(ECO_CAP_SCALE); do \
+	  python3 flow/scale_spef.py $(SCALED_DIR)/6_final.spef $${pair#*:} $(SCALED_DIR)/6_final_$${pair%%:*}.spef || exit 1; \
+	done
+	TIMING_SPEF_slow=$(SCALED_DIR)/6_final_slow.spef TIMING_SPEF_fast=$(SCALED_DIR)/6_final_fast.spef \
+	  $(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/checks/timing_scaled.tcl \
+	  RUN_LOG_NAME_STEM=6_timing_scaled > $(SCALED_REPORT) 2>&1 || { tail -n 20 $(SCALED_REPORT); exit 1; }
+	grep -h "FLW-0945" $(SCALED_REPORT)
+
+# ----------------------------------------------------------------------------
 # Leaf drivers for SRAM clock pins
 # ----------------------------------------------------------------------------
 # The final round can leave an SRAM read clock pin on a trunk net. Each such

@@ -166,6 +166,21 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
+# A pad inserted on a branch whose parasitics a previous pad left stale
+# stops insert_buffer with EST-0104 (first seen in the fourth round with the
+# read registers beside their SRAMs). The parasitics are then estimated
+# again and the pad inserted.
+proc clock_pad_buffer {args} {
+  if {[catch {insert_buffer {*}$args} message]} {
+    if {![string match *EST-0104* $message] && ![string match "*inconsistent parasitics*" $message]} {
+      error $message
+    }
+    utl::info FLW 826 "Clock balancing: parasitics estimated again after EST-0104"
+    estimate_parasitics -placement
+    insert_buffer {*}$args
+  }
+}
+
 set added    [dict create]
 set previous [dict create]
 for {set round 1} {$round <= 6} {incr round} {
@@ -218,7 +233,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set existing [llength [get_cells -quiet clock_pad_${stem}_*]]
     for {set i 0} {$i < $number} {incr i} {
       set index [expr {$existing + $i}]
-      insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      clock_pad_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list [expr {$x - 3.0 * ($index + 1)}] $y] \
         -buffer_name clock_pad_${stem}_$index -net_name clock_pad_${stem}_$index
     }
@@ -228,6 +243,110 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+
+# ----------------------------------------------------------------------------
+# SRAM read clock lead
+# ----------------------------------------------------------------------------
+# An SRAM's read data leaves about 7 ns after its clock at the slow corner,
+# and the balancing above puts each SRAM clock pin level with the latest
+# group of the tree. In release 1.0's flow the read clock of
+# u_left_memory.g_slot[3] came 0.39 ns after its read registers, and its
+# read paths missed by 0.6 ns after the tree. Each SRAM read clock pin
+# (B_CLK) gets a buffer of its own, fed from the net higher up its branch
+# whose arrival lets the SRAM lead its latest read register by about
+# sram_lead, inside the specification's 0.3 ns advance limit, and no earlier
+# than sram_skew before the latest pin of the tree, inside the 0.6 ns skew
+# limit. The branch is climbed through buffers only, never past a clock
+# gate. The buffer stands beside the driver of that net, so that the net
+# keeps its length, and its own net to the SRAM is a leaf.
+set sram_lead       0.20
+set sram_skew       0.50
+set sram_lead_cell  sg13g2_buf_8
+set sram_lead_delay 0.15
+estimate_parasitics -placement
+set core_sinks [lindex [clock_network::walk [get_nets core_clk]] 1]
+set tree_latest -1e9
+foreach pin $core_sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  set sink_arrival([get_full_name [get_cells -of_objects $pin]]) $arrival
+  set tree_latest [expr {max($tree_latest, $arrival)}]
+}
+set sram_leads 0
+foreach sram [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] {
+  set name      [get_full_name $sram]
+  set clock_pin [get_pins -of_objects $sram -filter "lib_pin_name == B_CLK"]
+  set outputs   [get_pins -of_objects $sram -filter "lib_pin_name =~ B_DOUT*"]
+  set latest    -1e9
+  foreach path [find_timing_paths -from $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint_cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {[info exists sink_arrival($endpoint_cell)]} {
+      set latest [expr {max($latest, $sink_arrival($endpoint_cell))}]
+    }
+  }
+  if {$latest < -1e8} {
+    utl::error FLW 883 "SRAM read clock lead: no read register found for $name"
+  }
+  set present [get_property $clock_pin arrival_max_rise]
+  set target  [expr {max($latest - $sram_lead, $tree_latest - $sram_skew)}]
+
+  # Climb the branch through buffers, latest net first
+  set chosen ""
+  set net [get_nets -of_objects $clock_pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+      break
+    }
+    set input [get_pins -of_objects $driver_cell -filter "direction == input"]
+    set net   [get_nets -quiet -of_objects $input]
+    if {$net eq "" || [get_pins -quiet -of_objects $net -filter "direction == output"] eq ""} {
+      break
+    }
+    set upper_driver [get_pins -of_objects $net -filter "direction == output"]
+    set predicted [expr {[get_property $upper_driver arrival_max_rise] + $sram_lead_delay}]
+    if {$predicted < $target} {
+      break
+    }
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 8} {
+      set chosen [list $net $upper_driver $predicted]
+    }
+  }
+  if {$chosen eq "" || [lindex $chosen 2] > $present - 0.03} {
+    utl::info FLW 884 [format "SRAM read clock lead: %s at %.3f ns, read registers at %.3f ns, kept" $name $present $latest]
+    continue
+  }
+  lassign $chosen upper_net upper_driver predicted
+  lassign [clock_network::position $upper_driver] x y
+  set iterm    [sta::sta_to_db_pin $clock_pin]
+  set old_net  [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $upper_net]
+
+  # A buffer left without loads goes, and so on up the branch
+  while {[llength [$old_net getITerms]] == 1} {
+    set old_driver [[lindex [$old_net getITerms] 0] getInst]
+    set old_input  [[$old_driver findITerm A] getNet]
+    utl::info FLW 888 "SRAM read clock lead: [$old_driver getName] drives nothing, removed"
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+    set old_net $old_input
+  }
+  clock_pad_buffer -buffer_cell $sram_lead_cell -net $upper_net -load_pins $clock_pin -location [list $x $y] \
+    -buffer_name clock_sram_lead_$sram_leads -net_name clock_sram_lead_$sram_leads
+  utl::info FLW 885 [format "SRAM read clock lead: %s from %.3f ns to about %.3f ns, read registers at %.3f ns" \
+    $name $present $predicted $latest]
+  incr sram_leads
+}
+estimate_parasitics -placement
+foreach sram [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] {
+  set clock_pin [get_pins -of_objects $sram -filter "lib_pin_name == B_CLK"]
+  utl::info FLW 886 [format "SRAM read clock lead: %s B_CLK at %.3f ns" [get_full_name $sram] [get_property $clock_pin arrival_max_rise]]
+}
+utl::info FLW 887 "SRAM read clock lead: $sram_leads SRAM read clocks moved up their branch"
 
 # ----------------------------------------------------------------------------
 # Trunk width rule
