@@ -30,6 +30,7 @@ set taps_per_rail          5
 set min_tap_metal2_width   9.4
 set min_tap_metal1_width   10.0
 set min_tap_via2_cuts      15
+set min_pin_clearance      5.0
 set wide_metal2            5.0
 set wide_metal2_space      5.0
 set wide_metal2_run        50.0
@@ -486,8 +487,9 @@ if {$findings == $before_grid} {
     {*}$fewest_cuts [um $closest]]
 }
 
-# Taps: five a rail on TopMetal2, each over a TopMetal1 strap of its rail
-# with a full TopVia2 array
+# Supply pins: five a rail on TopMetal2, each drawn from its tap to the die
+# edge at the tap's width, its tap over a TopMetal1 strap of its rail with a
+# full TopVia2 array, and no shape of the other rail within the gap
 proc shapes_at {net layer x y} {
   set found {}
   foreach swire [$net getSWires] {
@@ -512,34 +514,77 @@ proc shapes_at {net layer x y} {
 
 set before_taps $findings
 foreach net [list $vdd $vss] {
+  set other [expr {$net eq $vdd ? $vss : $vdd}]
   set bterm [$block findBTerm [$net getName]]
   set bpins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
   if {[llength $bpins] != $taps_per_rail} {
-    fail taps "[$net getName] has [llength $bpins] taps, expected $taps_per_rail"
+    fail taps "[$net getName] has [llength $bpins] pins, expected $taps_per_rail"
     continue
   }
   foreach bpin $bpins {
     set box [lindex [$bpin getBoxes] 0]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-    set where [format "%s tap at (%.2f, %.2f)" [$net getName] [um $x] [um $y]]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set where [format "%s pin (%.2f, %.2f) to (%.2f, %.2f)" [$net getName] [um $x0] [um $y0] [um $x1] [um $y1]]
     if {[[$box getTechLayer] getName] ne $top_supply_layer} {
       fail taps "$where is on [[$box getTechLayer] getName]"
+      continue
     }
-    set metal2 [lindex [shapes_at $net TopMetal2 $x $y] 0]
-    set metal1 [lindex [shapes_at $net TopMetal1 $x $y] 0]
-    set via2   [lindex [shapes_at $net TopVia2 $x $y] 0]
-    set metal2_width [expr {$metal2 eq "" ? 0 : [um [$metal2 getDY]]}]
-    set metal1_width [expr {$metal1 eq "" ? 0 : [um [$metal1 getDX]]}]
+
+    # Edge reached, width across the pin and the tap at its inner end
+    if {$y0 == [$die yMin] || $y1 == [$die yMax]} {
+      set width [expr {$x1 - $x0}]
+      set tap_x [expr {($x0 + $x1) / 2}]
+      set tap_y [expr {$y0 == [$die yMin] ? $y1 - $width / 2 : $y0 + $width / 2}]
+    } elseif {$x0 == [$die xMin] || $x1 == [$die xMax]} {
+      set width [expr {$y1 - $y0}]
+      set tap_x [expr {$x0 == [$die xMin] ? $x1 - $width / 2 : $x0 + $width / 2}]
+      set tap_y [expr {($y0 + $y1) / 2}]
+    } else {
+      fail taps "$where reaches no die edge"
+      continue
+    }
+    if {[um $width] < $min_tap_metal2_width} {
+      fail taps [format "%s is %.2f um wide, below %.1f" $where [um $width] $min_tap_metal2_width]
+    }
+
+    # The pin must be drawn metal of its net over its whole length
+    set drawn 0
+    foreach sbox [shapes_at $net TopMetal2 $x0 $y0] {
+      if {[$sbox xMin] <= $x0 && [$sbox yMin] <= $y0 && [$sbox xMax] >= $x1 && [$sbox yMax] >= $y1} {
+        set drawn 1
+      }
+    }
+    if {!$drawn} {
+      fail taps "$where has no TopMetal2 of [$net getName] under its whole length"
+    }
+
+    set metal1 [lindex [shapes_at $net TopMetal1 $tap_x $tap_y] 0]
+    set via2   [lindex [shapes_at $net TopVia2 $tap_x $tap_y] 0]
+    set metal1_width [expr {$metal1 eq "" ? 0 : [um [expr {min([$metal1 getDX], [$metal1 getDY])}]]}]
     set via2_cuts    [expr {$via2 eq "" ? 0 : [lindex [via_cuts $via2] 1]}]
-    if {$metal2_width < $min_tap_metal2_width || $metal1_width < $min_tap_metal1_width || $via2_cuts < $min_tap_via2_cuts} {
-      fail taps [format "%s has %.2f um TopMetal2, %.2f um TopMetal1 and %d TopVia2 cuts" $where $metal2_width $metal1_width $via2_cuts]
+    if {$metal1_width < $min_tap_metal1_width || $via2_cuts < $min_tap_via2_cuts} {
+      fail taps [format "%s: its tap at (%.2f, %.2f) has %.2f um TopMetal1 and %d TopVia2 cuts" $where \
+        [um $tap_x] [um $tap_y] $metal1_width $via2_cuts]
+    }
+
+    # Clearance to the other rail on TopMetal2
+    set gap [expr {round($min_pin_clearance * $dbu)}]
+    foreach swire [$other getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $top_supply_layer} {
+          continue
+        }
+        if {[$sbox xMin] < $x1 + $gap && [$sbox xMax] > $x0 - $gap && [$sbox yMin] < $y1 + $gap && [$sbox yMax] > $y0 - $gap} {
+          fail taps [format "%s has %s TopMetal2 (%.2f, %.2f) to (%.2f, %.2f) within %.1f um" $where [$other getName] \
+            [um [$sbox xMin]] [um [$sbox yMin]] [um [$sbox xMax]] [um [$sbox yMax]] $min_pin_clearance]
+        }
+      }
     }
   }
 }
 
 if {$findings == $before_taps} {
-  pass taps "$taps_per_rail taps a rail on $top_supply_layer, each over a TopMetal1 strap with a full TopVia2 array"
+  pass taps "$taps_per_rail pins a rail on $top_supply_layer from the tap to the die edge, at least $min_tap_metal2_width um wide, each tap over a TopMetal1 strap with a full TopVia2 array, the other rail $min_pin_clearance um or more away"
 }
 
 # ----------------------------------------------------------------------------
