@@ -1,5 +1,5 @@
 # ============================================================================
-# ir_floorplan.tcl : five-tap static IR drop on the floorplan
+# ir_floorplan.tcl : five-pin static IR drop on the floorplan
 # ============================================================================
 
 # Run through the flow's environment (make ir-floorplan) on 2_floorplan.odb.
@@ -136,7 +136,9 @@ set_debug_level PSM resistance 1
 # ----------------------------------------------------------------------------
 # Analysis
 # ----------------------------------------------------------------------------
-# Sources only at the five tap pins of each rail
+# Sources only where the chip meets the five pins of each rail, at the die
+# edge
+source [file join [file dirname [info script]] supply_sources.tcl]
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -149,17 +151,14 @@ foreach net_name {VDD VSS} {
   set sources $report_dir/2_ir_${net_name}.vsrc
   set stream [open $sources w]
   set taps   {}
-  foreach bpin [[$block findBTerm $net_name] getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set size [expr {[$box getDX] / double($dbu)}]
+  foreach source [edge_sources $block $net_name] {
+    lassign $source x y size
     puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $size [expr {$net_name eq "VDD" ? $supply_v : 0.0}]]
     lappend taps [list $x $y [expr {$size / 2.0}]]
   }
   close $stream
   if {[llength $taps] != 5} {
-    utl::error FLW 821 "$net_name has [llength $taps] taps, expected 5"
+    utl::error FLW 821 "$net_name has [llength $taps] pins, expected 5"
   }
 
   tee -variable result -quiet [list analyze_power_grid -net $net_name -vsrc $sources -enable_em \
@@ -177,8 +176,8 @@ foreach net_name {VDD VSS} {
     set failed 1
   }
 
-  # Tap currents: what leaves each tap square on TopMetal2, along the strap
-  # or down through the TopVia2 array
+  # Pin currents: what leaves each source square on TopMetal2, along the
+  # pin into the grid
   set tap_current [lrepeat 5 0.0]
   set stream [open $report_dir/2_ir_${net_name}.current.csv]
   gets $stream
@@ -201,8 +200,8 @@ foreach net_name {VDD VSS} {
   close $stream
   foreach tap $taps current $tap_current {
     lassign $tap tap_x tap_y
-    puts $summary [format "%s tap %.3f %.3f %.2f mA" $net_name $tap_x $tap_y [expr {$current * 1e3}]]
-    puts [format "IR %s: tap at (%.3f, %.3f) carries %.2f mA" $net_name $tap_x $tap_y [expr {$current * 1e3}]]
+    puts $summary [format "%s pin %.3f %.3f %.2f mA" $net_name $tap_x $tap_y [expr {$current * 1e3}]]
+    puts [format "IR %s: pin fed at (%.3f, %.3f) carries %.2f mA" $net_name $tap_x $tap_y [expr {$current * 1e3}]]
   }
 }
 close $summary

@@ -197,18 +197,19 @@ modes  = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
 # ----------------------------------------------------------------------------
-# Power: the full-occupancy workload, fed only at the five taps of each rail
-# (three on the south edge, one mid-west, one mid-east; floorplan document,
-# power grid), on the TopMetal2 straps that the taps land on
+# Power: the full-occupancy workload, fed only where the chip's straps meet
+# the five TopMetal2 pins of each rail at the die edge (three on the south
+# edge, one mid-west, one mid-east; floorplan document, supply pins). Each
+# point lies on the outer edge of its pin.
 # ----------------------------------------------------------------------------
 [power]
 mode     = "func"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
-sources.VDD = [["TopMetal2",  575.78,  32.35], ["TopMetal2", 1731.78,  32.35],
-               ["TopMetal2", 2887.78,  32.35], ["TopMetal2",   31.78, 882.35],
-               ["TopMetal2", 3465.78, 882.35]]
-sources.VSS = [["TopMetal2",  592.78,  15.35], ["TopMetal2", 1748.78,  15.35],
-               ["TopMetal2", 2904.78,  15.35], ["TopMetal2",   14.78, 865.35],
-               ["TopMetal2", 3448.78, 865.35]]
+sources.VDD = [["TopMetal2",  575.78,   0.00], ["TopMetal2", 1731.78,   0.00],
+               ["TopMetal2", 2887.78,   0.00], ["TopMetal2",    0.00, 882.35],
+               ["TopMetal2", 3490.56, 882.35]]
+sources.VSS = [["TopMetal2",  592.78,   0.00], ["TopMetal2", 1748.78,   0.00],
+               ["TopMetal2", 2904.78,   0.00], ["TopMetal2",    0.00, 865.35],
+               ["TopMetal2", 3490.56, 865.35]]

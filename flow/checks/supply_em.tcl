@@ -150,7 +150,7 @@ puts [format "  %-8s %9d %12.1f %12.1f" total [expr {$sram_count + $logic_count}
 # PDNSim adds a power given by set_pdnsim_inst_power to the OpenSTA power of
 # the instance instead of replacing it, so each instance is given only the
 # difference. The total power in PDNSim's report then counts the differences
-# alone, and the tap currents below confirm the real total.
+# alone, and the pin currents below confirm the real total.
 set stream [open $report_dir/${stem}_power.csv w]
 puts $stream "instance,master,opensta_mw,applied_mw"
 foreach load $loads {
@@ -371,6 +371,7 @@ proc pin_shapes {mterm} {
 # ----------------------------------------------------------------------------
 # Analysis
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. supply_sources.tcl]
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -386,21 +387,18 @@ set handoff_rails {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
 
-  # Taps
+  # Sources where the chip meets the pins, at the die edge
   set sources $report_dir/${stem}_${net_name}.vsrc
   set stream  [open $sources w]
   set taps    {}
-  foreach bpin [[$block findBTerm $net_name] getBPins] {
-    set box  [lindex [$bpin getBoxes] 0]
-    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set size [expr {[$box getDX] / double($dbu)}]
+  foreach source [edge_sources $block $net_name] {
+    lassign $source x y size
     puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $size [expr {$net_name eq "VDD" ? $supply_v : 0.0}]]
     lappend taps [list $x $y [expr {$size / 2.0}]]
   }
   close $stream
   if {[llength $taps] != 5} {
-    utl::error FLW 833 "$net_name has [llength $taps] taps, expected 5"
+    utl::error FLW 833 "$net_name has [llength $taps] pins, expected 5"
   }
 
   set currents $report_dir/${stem}_${net_name}.current.csv
@@ -434,7 +432,7 @@ foreach net_name {VDD VSS} {
     utl::error FLW 835 "no layer resistance in the report of $net_name"
   }
 
-  # Wiring of the rail: special wires, via metal, tap pins and SRAM supply
+  # Wiring of the rail: special wires, via metal, supply pins and SRAM supply
   # pins. Cell supply pins are kept apart, and filler pins lie within the
   # rails.
   array unset wiring
@@ -532,8 +530,8 @@ foreach net_name {VDD VSS} {
     lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
     set current [expr {abs($current) * 1e3}]
 
-    # Tap currents: what leaves each tap square on TopMetal2, along the
-    # strap or down through the TopVia2 array
+    # Pin currents: what leaves each source square on TopMetal2, along the
+    # pin into the grid
     if {$layer0 eq "TopMetal2" || $layer1 eq "TopMetal2"} {
       set index 0
       foreach tap $taps {
@@ -672,7 +670,7 @@ foreach net_name {VDD VSS} {
   puts $summary ""
   puts $summary [format "%s: %d segments (%d moved out of cell pins), worst IR drop %.2f mV" $net_name \
     $rows $moved [expr {$worst_v * 1e3}]]
-  puts $summary [format "  tap currents %s mA, %.1f mA in all" \
+  puts $summary [format "  pin currents %s mA, %.1f mA in all" \
     [join [lmap value $tap_current {format %.1f $value}] ", "] $tap_sum]
   puts $summary [format "  %-10s %9s %11s %10s %9s %5s %10s %10s  %s" layer segments "current mA" "limit mA" \
     "of limit" "" "x um" "y um" "width or cuts"]
@@ -687,13 +685,13 @@ foreach net_name {VDD VSS} {
   }
   foreach tap $taps current $tap_current {
     lassign $tap tap_x tap_y
-    puts [format "EM %s: tap at (%.3f, %.3f) carries %.2f mA" $net_name $tap_x $tap_y $current]
+    puts [format "EM %s: pin fed at (%.3f, %.3f) carries %.2f mA" $net_name $tap_x $tap_y $current]
   }
 
-  # The taps must deliver the whole load, or the powers were not applied
+  # The pins must deliver the whole load, or the powers were not applied
   if {abs($tap_sum - $expected_ma) > 0.02 * $expected_ma} {
     close $summary
-    utl::error FLW 838 [format "%s taps deliver %.1f mA, the load needs %.1f mA" $net_name $tap_sum $expected_ma]
+    utl::error FLW 838 [format "%s pins deliver %.1f mA, the load needs %.1f mA" $net_name $tap_sum $expected_ma]
   }
 
   # Figures of the hand-off report
@@ -804,8 +802,8 @@ if {$handoff_kind ne ""} {
     puts $stream ""
     puts $stream "The specification's limit of 2% a rail holds at 1.25 times the peak power, where sign-off judges it."
     puts $stream ""
-    puts $stream "Tap currents:"
-    puts $stream [format "  %-4s %4s %10s %10s %11s" rail tap "x um" "y um" "current mA"]
+    puts $stream "Pin currents, fed at the die edge:"
+    puts $stream [format "  %-4s %4s %10s %10s %11s" rail pin "x um" "y um" "current mA"]
     dict for {net_name rail} $handoff_rails {
       lassign $rail nodes -> -> taps tap_current
       set index 1
@@ -842,7 +840,7 @@ if {$handoff_kind ne ""} {
       }
       set index [lsearch -real -exact $tap_current [tcl::mathfunc::max {*}$tap_current]]
       lassign [lindex $taps $index] x y
-      puts $stream [format "  worst tap %d of 5 at (%.3f, %.3f) on TopMetal2: %.1f mA of the rail's %.1f mA" \
+      puts $stream [format "  worst pin %d of 5, fed at (%.3f, %.3f) on TopMetal2: %.1f mA of the rail's %.1f mA" \
         [expr {$index + 1}] $x $y [lindex $tap_current $index] [expr [join $tap_current +]]]
     }
     puts $stream ""
