@@ -519,12 +519,15 @@ views: antenna fill
 	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
 	$(MAKE) --no-print-directory views-extra
 
-# The abstract with its antenna entries, from the abstract and database of
-# variant views
+# The abstract with its TopMetal2 obstruction cleared around the supply pins
+# and its antenna entries, from the abstract and database of variant views
 .PHONY: views-lef
 views-lef:
 	mkdir -p $(VIEWS)
-	LEF_ANTENNA_DB=$(VIEW_RESULTS)/6_final.odb LEF_ANTENNA_IN=$(VIEW_RESULTS)/stch.lef LEF_ANTENNA_OUT=$(VIEWS)/stch.lef \
+	LEF_SUPPLY_DB=$(VIEW_RESULTS)/6_final.odb LEF_SUPPLY_IN=$(VIEW_RESULTS)/stch.lef LEF_SUPPLY_OUT=$(VIEW_RESULTS)/stch_supply.lef \
+	  $(LEF_SUPPLY) > $(VIEW_RESULTS)/lef_supply.log 2>&1 || { cat $(VIEW_RESULTS)/lef_supply.log; exit 1; }
+	grep "^lef_supply" $(VIEW_RESULTS)/lef_supply.log
+	LEF_ANTENNA_DB=$(VIEW_RESULTS)/6_final.odb LEF_ANTENNA_IN=$(VIEW_RESULTS)/stch_supply.lef LEF_ANTENNA_OUT=$(VIEWS)/stch.lef \
 	  LEF_ANTENNA_CLOCKS="$(CLOCK_PORTS)" $(LEF_ANTENNA) > $(VIEW_RESULTS)/lef_antenna.log 2>&1 \
 	  || { cat $(VIEW_RESULTS)/lef_antenna.log; rm -f $(VIEWS)/stch.lef; exit 1; }
 	grep "^lef_antenna" $(VIEW_RESULTS)/lef_antenna.log
@@ -745,6 +748,73 @@ check-supply-em-case:
 	echo "$$case: failed as expected ($$expect)"
 
 # ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+.PHONY: floorplan-views check-tap-access check-tap-access-case views-lef-supply-case
+
+# The GDS and abstract of the floorplan database (variant floorplan_views),
+# for the checks below before a routed layout exists. The abstracts stand in
+# a folder of their own, since the GDS writer reads every LEF beside the DEF.
+FLOORPLAN_VIEWS := $(WORK_HOME)/results/ihp-sg13g2/stch/floorplan_views
+LEF_SUPPLY       = openroad -python -exit -no_splash flow/views/lef_supply.py
+
+floorplan-views: floorplan
+	mkdir -p $(FLOORPLAN_VIEWS)/lef $(WORK_HOME)/logs/ihp-sg13g2/stch/floorplan_views
+	VIEW_DB=$(RESULTS)/2_floorplan.odb VIEW_DEF=$(FLOORPLAN_VIEWS)/6_final.def VIEW_LEF=$(FLOORPLAN_VIEWS)/lef/stch_bloated.lef \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/floorplan_views.tcl > $(FLOORPLAN_VIEWS)/views.log 2>&1
+	rm -f $(FLOORPLAN_VIEWS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=floorplan_views do-gds > $(FLOORPLAN_VIEWS)/gds.log 2>&1
+	test -s $(FLOORPLAN_VIEWS)/6_final.gds
+	LEF_SUPPLY_DB=$(RESULTS)/2_floorplan.odb LEF_SUPPLY_IN=$(FLOORPLAN_VIEWS)/lef/stch_bloated.lef \
+	  LEF_SUPPLY_OUT=$(FLOORPLAN_VIEWS)/lef/stch.lef $(LEF_SUPPLY)
+
+# A chip strap drawn from outside the outline to each supply pin of the
+# filled GDS: the kit's TopMetal2 and TopVia2 rules clean, TM2.bR measured,
+# and each strap on its own rail alone (flow/checks/tap_access.py). Before
+# a routed layout exists: TAP_ACCESS_GDS=$(FLOORPLAN_VIEWS)/6_final.gds
+TAP_ACCESS      = $(CURDIR)/build/tap_access
+TAP_ACCESS_GDS ?= $(FINAL_RESULTS)/6_final_fill.gds
+
+check-tap-access:
+	$(PYTHON_EXE) flow/checks/tap_access.py $(TAP_ACCESS_GDS) stch $(TAP_ACCESS)/check
+
+# Every case moves or adds a strap and must make the check fail with the
+# line that its expect entry gives
+check-tap-access-case:
+	@mkdir -p $(TAP_ACCESS)
+	@for case in tests/cases/tap_access/*.json; do \
+	  name=$$(basename $$case .json); \
+	  expect=$$($(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["expect"])' $$case); \
+	  status=0; $(PYTHON_EXE) flow/checks/tap_access.py $(TAP_ACCESS_GDS) stch $(TAP_ACCESS)/$$name $$case \
+	    > $(TAP_ACCESS)/$$name.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "$$case: the check gave exit status $$status"; exit 1; }; \
+	  grep -Eq "$$expect" $(TAP_ACCESS)/$$name.log || { echo "$$case: no '$$expect' in $(TAP_ACCESS)/$$name.log"; exit 1; }; \
+	  echo "$$case: failed as expected ($$expect)"; \
+	done
+
+# Every case damages the bloated abstract and must stop flow/views/lef_supply.py
+# with the line that its expect line gives
+LEF_SUPPLY_CASE_DB  ?= $(VIEW_RESULTS)/6_final.odb
+LEF_SUPPLY_CASE_LEF ?= $(VIEW_RESULTS)/stch.lef
+
+views-lef-supply-case:
+	@mkdir -p $(TAP_ACCESS)/lef_supply
+	@for case in tests/cases/lef_supply/*.sed; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(LEF_SUPPLY_CASE_LEF) > $(TAP_ACCESS)/lef_supply/$$name.lef; \
+	  rm -f $(TAP_ACCESS)/lef_supply/$$name.out.lef; \
+	  log=$(TAP_ACCESS)/lef_supply/$$name.log; \
+	  if LEF_SUPPLY_DB=$(LEF_SUPPLY_CASE_DB) LEF_SUPPLY_IN=$(TAP_ACCESS)/lef_supply/$$name.lef \
+	       LEF_SUPPLY_OUT=$(TAP_ACCESS)/lef_supply/$$name.out.lef $(LEF_SUPPLY) > $$log 2>&1; then \
+	    echo "$$case: lef_supply passed a bad abstract"; exit 1; \
+	  fi; \
+	  grep -q "$$expect" $$log || { echo "$$case: no '$$expect' in $$log"; exit 1; }; \
+	  test ! -e $(TAP_ACCESS)/lef_supply/$$name.out.lef || { echo "$$case: an abstract was written"; exit 1; }; \
+	  echo "$$case: lef_supply failed as expected"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 # Every stage to the filled GDS, then everything that reads it, side by side
@@ -768,7 +838,8 @@ CHECK_JOBS        = 3
 SIGNOFF_LONG      = drc-extra antenna-drc drc-extra-case antenna-drc-case
 SIGNOFF_CHECKS    = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
                     scan-shift scan-shift-case four-state-final fill-timing views-lef-case \
-                    check-antenna-margin check-antenna-margin-case
+                    check-antenna-margin check-antenna-margin-case check-tap-access check-tap-access-case \
+                    views-lef-supply-case
 SIGNOFF_AFTER     = check-supply-em check-supply-em-case views-supply
 RUN_PARALLEL      = MAKE="$(MAKE)" flow/run_parallel.sh
 
