@@ -183,68 +183,140 @@ count costs no routing, because Metal4 over the SRAM is blocked in any case.
    VSS            10,752                4 x 9 on 4.42 um pins, 4 x 6 on 2.81 um
    ============== ===================== ===================================
 
-5.3 Taps
---------
+5.3 Supply pins
+---------------
 
-Each rail is fed at five taps, which are its only block pins: three on its
-southernmost TopMetal2 strap, at the TopMetal1 straps nearest a sixth, a half
-and five sixths of the width, and one at each end of its TopMetal2 strap
-nearest the middle of the core height. Each tap is a 10 x 10 um square on
-TopMetal2 over a crossing with a TopMetal1 strap of its rail, so that its
-current enters the grid through a full TopVia2 array. ``flow/taps.tcl`` finds
-the straps by query and writes the coordinates into ``2_taps.txt`` of the
-reports.
+Each rail is fed at five taps: three on its southernmost TopMetal2 strap, at
+the TopMetal1 straps nearest a sixth, a half and five sixths of the width,
+and one at each end of its TopMetal2 strap nearest the middle of the core
+height. A tap is a 10 x 10 um square of TopMetal2 over a crossing with a
+TopMetal1 strap of its rail, so that its current enters the grid through a
+full TopVia2 array. Each tap is a block pin on TopMetal2 that runs from the
+far side of the tap square to the nearest die edge, south for the south
+taps and west or east for the middle ones, at the width of the tap. These
+ten pins are the only supply pins of the block. A chip strap meets a pin
+from outside the outline and crosses no metal of the other rail.
+``flow/taps.tcl`` finds the straps by query, draws each pin as a TopMetal2
+wire of its net under a pin shape of the same rectangle, cuts the other
+rail's straps where they lie in the way, and writes the pins and cuts into
+``2_taps.txt`` of the reports.
 
-A tap is sized for 75 mA at half the DC limits of the technology LEF
-(``DCCURRENTDENSITY``), as derived below. The five-source analysis of
-section 6 gives at most 43.2 mA at workload power, 54 mA at 1.25 times peak.
+The pins are given below with the length of each stub, in um. The taps
+stand where release 1.0 had them. The southernmost VSS strap (y 10.35 to 20.35) lies between the three south VDD
+taps, on the VDD strap at y 27.35 to 37.35, and the south edge, so it is
+cut at each of them. No other strap lies between a tap and its edge,
+because the middle pins run along their own straps.
 
-.. table:: Tap sizing at 75 mA
+.. table:: Supply pins
+
+   ===== =========== ======================================== ============ ==========
+   Rail  Pin         Rectangle, x0 y0 x1 y1                   Edge         Stub
+   ===== =========== ======================================== ============ ==========
+   VDD   south-west  570.78  0.00    580.78   37.35           south        27.35
+   VDD   south       1726.78 0.00    1736.78  37.35           south        27.35
+   VDD   south-east  2882.78 0.00    2892.78  37.35           south        27.35
+   VDD   mid-west    0.00    877.35  36.78    887.35          west         26.78
+   VDD   mid-east    3460.78 877.35  3490.56  887.35          east         19.78
+   VSS   south-west  587.78  0.00    597.78   20.35           south        10.35
+   VSS   south       1743.78 0.00    1753.78  20.35           south        10.35
+   VSS   south-east  2899.78 0.00    2909.78  20.35           south        10.35
+   VSS   mid-west    0.00    860.35  19.78    870.35          west         9.78
+   VSS   mid-east    3443.78 860.35  3490.56  870.35          east         36.78
+   ===== =========== ======================================== ============ ==========
+
+The stub is the part of a pin between the die edge and the strap that the
+tap sits on. It carries the whole current of its tap, so it is sized as
+the tap is, for 75 mA at half the DC limits of the technology LEF
+(``DCCURRENTDENSITY``), as derived below. The stub takes the tap's width of
+10 um, which runs at 47% of the TopMetal2 limit at 75 mA. The TopVia2 and
+TopMetal1 rows apply to the tap square at the inner end of the pin, which
+is unchanged. The analysis of section 6 gives at most 51.1 mA on a pin at
+workload power, 63.8 mA at 1.25 times peak. That analysis rests on the
+plan's 250 mW. Release 1.0's workload drew 310.4 mW, 323 mA a rail at 1.25
+times peak, and at the largest share of section 6 (the mid-west VSS pin,
+24.5% of its rail) a pin would carry 79 mA, 49.5% of the stub's TopMetal2
+limit against the 50% allowed. The supply electromigration check judges
+the real share on the routed layout.
+
+.. table:: Pin sizing at 75 mA
 
    ============ ==================== ============== ============= ======================
    Layer        LEF limit            Half           Needed        Built
    ============ ==================== ============== ============= ======================
-   TopMetal2    16 mA/um             8 mA/um        9.4 um        10 um strap
+   TopMetal2    16 mA/um             8 mA/um        9.4 um        10 um stub and strap
    TopVia2      10 mA a cut          5 mA a cut     15 cuts       25 cuts (5 x 5)
    TopMetal1    15 mA/um             7.5 mA/um      10 um         10 um strap
    ============ ==================== ============== ============= ======================
 
-The tap coordinates, which sign-off takes as the power sources, are given
-below, all on TopMetal2.
+At 0.0145 ohm a square the longest stub, 36.78 um at 10 um wide, adds
+53 mOhm, 2.0 mV at 37.7 mA, its current at workload power.
 
-.. table:: Taps
+5.4 Spacing and cuts
+--------------------
 
-   ===== ================ =============== ===============
-   Rail  Tap              x, um           y, um
-   ===== ================ =============== ===============
-   VDD   south-west       575.780         32.350
-   VDD   south            1,731.780       32.350
-   VDD   south-east       2,887.780       32.350
-   VDD   mid-west         31.780          882.350
-   VDD   mid-east         3,465.780       882.350
-   VSS   south-west       592.780         15.350
-   VSS   south            1,748.780       15.350
-   VSS   south-east       2,904.780       15.350
-   VSS   mid-west         14.780          865.350
-   VSS   mid-east         3,448.780       865.350
-   ===== ================ =============== ===============
+TopMetal2 wider than 5 um must keep 5 um from a neighbour that runs beside
+it for more than 50 um (the kit's TM2.bR), and any two TopMetal2 shapes keep
+2.0 um (TM2.b). The VDD and VSS straps of a pair are 10 um wide and 7 um
+apart, and the middle pins continue their straps to the edge at the same
+pitch.
 
-5.4 Spacing
------------
+Where a south VDD pin crosses the VSS strap, the strap is cut from 5.0 um
+west to 5.0 um east of the pin, 20 um in all. The cut ends face the pin
+over the strap width of 10 um only, so the run is far below 50 um and TM2.b
+sets the least gap at 2.0 um. The gap is made 5.0 um, TM2.bR's space, so
+that every TopMetal2 edge of a pin keeps that space whatever the run
+beside it. This costs nothing: the nearest TopMetal1 strap of VSS lies 7 um
+from the pin, so the cut takes only strap metal and no TopVia2 array, and
+each of the four pieces of the strap keeps its own vias. The abstract
+keeps the same 5.0 um clear around every pin (integration notes, supply
+pins).
 
-TopMetal2 wider than 5 um must keep 5 um from a neighbour that runs beside it
-for more than 50 um (the kit's TM2.bR). The VDD and VSS straps of a pair are
-10 um wide and 7 um apart, and the tap squares lie on their own straps.
+5.5 Access from the chip
+------------------------
+
+``make check-tap-access`` (``flow/checks/tap_access.py``) draws a chip strap
+to every supply pin of the filled GDS, at the pin's width, from 60 um
+outside the die edge to 5 um inside it. The test layout holds TopMetal1,
+TopVia2 and TopMetal2 with all their datatypes, the inductor marker and
+the outline, since the straps touch no other layer. The kit's deck runs
+its TopVia2, TopMetal2, TopMetal2 filler and pin tables on it, with the
+recommended rules, and must give no marker. The deck writes TM2.bR as a
+separation between TopMetal2 and its own wide part, and in a test that
+form found no marker between two 10 um lines 3 um apart over 55 um, so the
+script measures TM2.bR itself as well. A trace over TopMetal1, TopVia2 and
+TopMetal2 with the pin labels must then find each strap on its own rail
+and on no other.
+
+``make check-tap-access-case`` runs the two cases of ``tests/cases/tap_access``,
+and each must fail with its own finding, as listed below.
+
+.. table:: Failing cases of the access check
+
+   ======================== ================================================== ==============================
+   Case                     Damage                                             Finding
+   ======================== ================================================== ==============================
+   ``crossing_strap.json``  the south-west VDD strap moved 34 um east and run  VDD strap reaches VDD, VSS
+                            to the VDD strap, across the VSS strap
+   ``beside_strap.json``    a second strap outside the die, 3 um beside the    TM2.bR: 3.00 um
+                            south-west VSS strap over 60 um
+   ======================== ================================================== ==============================
+
+On the floorplan database, streamed to GDS by ``make floorplan-views``, the
+check gave 0 markers on 18 rules, no TM2.bR pair and all ten straps on
+their own rail alone, and both cases failed with their findings. It has not
+yet run on a filled GDS.
 
 6. Static IR drop at the floorplan
 ==================================
 
 ``flow/ir_floorplan.tcl`` solves each rail on ``2_floorplan.odb`` with
-sources only at its five taps. The resistances are the technology LEF's, set
-again because the database carries the platform's correlated ones (2 ohm a
-via cut against the LEF's 20). The power is the plan's peak workload estimate,
-150 mW of SRAM and 100 mW of logic, 208 mA a rail at 1.2 V. Cells have no
-place at the floorplan, so they are spread as follows.
+sources only where the chip meets its five pins: a square of the pin's width
+at the die edge (``flow/supply_sources.tcl``). The current of each pin
+therefore flows through its stub. The resistances are the technology
+LEF's, set again because the database carries the platform's correlated
+ones (2 ohm a via cut against the LEF's 20). The power is the plan's peak
+workload estimate, 150 mW of SRAM and 100 mW of logic, 208 mA a rail at
+1.2 V. Cells have no place at the floorplan, so they are spread as follows.
 
 - The logic power is split 85% to the north band and 15% to the channels
   (H4, H23 and the vertical channels), where the staging, capture and
@@ -253,24 +325,32 @@ place at the floorplan, so they are spread as follows.
   concatenated cell rows, with an equal share of that region's power.
 - Each SRAM takes 9.38 mW, spread over its supply pins.
 
-The result for the full-size netlist is given below. The worst point of both
-rails is in the middle of the north edge, farthest from every tap.
+The result for the full-size netlist is given below, with the earlier
+result fed at the tap squares inside the outline for comparison. The worst
+point of both rails is in the middle of the north edge, farthest from every
+pin. The stubs add about 1.4 mV to VDD and 1.6 mV to VSS. The VSS pins
+share less evenly, because the mid-west VSS stub is the shortest (9.78 um)
+and the mid-east one the longest (36.78 um). With 99% of the logic power
+in the north band the drop rises to 6.30 mV on VDD and 6.66 mV on VSS, so
+the result does not hang on the share.
 
 .. table:: Drop at workload power
 
-   ===== ============ ============ ============ ====================================
-   Rail  Worst drop   Of 1.2 V     Limit        Tap currents
-   ===== ============ ============ ============ ====================================
-   VDD   4.69 mV      0.39%        1.6%         40.1 to 43.0 mA, 208 mA in all
-   VSS   4.83 mV      0.40%        1.6%         40.5 to 43.2 mA, 208 mA in all
-   ===== ============ ============ ============ ====================================
+   ===== ================= ============ ============ ============ ====================================
+   Rail  Fed at            Worst drop   Of 1.2 V     Limit        Pin currents
+   ===== ================= ============ ============ ============ ====================================
+   VDD   pins, die edge    6.08 mV      0.51%        1.6%         40.8 to 42.7 mA, 208 mA in all
+   VSS   pins, die edge    6.44 mV      0.54%        1.6%         37.7 to 51.1 mA, 208 mA in all
+   VDD   tap squares       4.69 mV      0.39%        1.6%         40.1 to 43.0 mA
+   VSS   tap squares       4.83 mV      0.40%        1.6%         40.5 to 43.2 mA
+   ===== ================= ============ ============ ============ ====================================
 
-With 99% of the logic power in the north band the drop rises to 4.92 mV on
-VDD and 5.05 mV on VSS, so the result does not hang on the share. The limit
-of 1.6% at workload power is the specification's 2% at 1.25 times peak
-power. The figure rests on the plan's power estimate and on an even
-spread of the logic, so it is an estimate. Sign-off repeats the analysis on
-the routed layout with the workload's own power.
+The limit of 1.6% at workload power is the specification's 2% at 1.25
+times peak power. The figure rests on the plan's power estimate and on an
+even spread of the logic, so it is an estimate. Sign-off repeats the
+analysis on the routed layout with the workload's own power, fed at the
+same points (``[power]`` of the sign-off configuration), and the supply
+electromigration check feeds the same squares.
 
 7. Placement set-up
 ===================
@@ -288,7 +368,7 @@ before global placement. The hooks run in the order below.
    floorplan              ``scan_replace.tcl``       flip-flops to scan flip-flops, before the grid
    macro placement        ``floorplan.tcl``          SRAMs and halos, then ``pins.tcl``
    tapcell                ``rows.tcl``               rows cut at the halos
-   power grid             ``pdn.tcl``, ``taps.tcl``  grid, then the tap pins
+   power grid             ``pdn.tcl``, ``taps.tcl``  grid, then the supply pins
    global placement       ``global_place.tcl``       scan stitching, supply pins of new cells
    detailed placement     ``detail_place.tcl``       supply pins of repair buffers
    ====================== ========================== ===============================================
@@ -323,8 +403,12 @@ global-place`` and ``make place`` carry it through global and detailed
 placement, and ``make ir-floorplan`` gives the drop of section 6 and stops
 with an error when a rail is over the limit. ``make ir-floorplan-case``
 shows that stop, with the logic power raised to 1.5 W
-(``tests/cases/ir_floorplan/heavy_logic.tcl``, 42.1 mV on VDD). The results
-are under ``build/flow/results/ihp-sg13g2/stch/base``.
+(``tests/cases/ir_floorplan/heavy_logic.tcl``, 51.3 mV on VDD). The results
+are under ``build/flow/results/ihp-sg13g2/stch/base``. ``make
+floorplan-views`` streams the floorplan database to GDS and writes its
+abstract (variant ``floorplan_views``), so that the access check of section
+5.5 and the abstract's supply pins can be seen before a routed layout
+exists (``make check-tap-access TAP_ACCESS_GDS=...``).
 
 9. Floorplan checks
 ===================
@@ -363,8 +447,10 @@ capacity. ``make check-final-layout-case`` adds 0.9 mm2 of flip-flops
    grid           every supply pin on VDD or VSS, each rail connected, 150 Via4
                   cuts a rail or more on every SRAM, TM2.bR spacing between
                   every pair of TopMetal2 shapes, in both directions
-   taps           five a rail on TopMetal2, each on 9.4 um TopMetal2 and 10 um
-                  TopMetal1 with 15 TopVia2 cuts or more
+   taps           five pins a rail on TopMetal2, each drawn as metal of its rail
+                  from its tap to a die edge, 9.4 um wide or more, its tap on
+                  10 um TopMetal1 with 15 TopVia2 cuts or more, and no
+                  TopMetal2 of the other rail within 5 um
    scan           the scan chain check passes
    ============== ==================================================================
 
@@ -386,6 +472,8 @@ that it names, as listed below.
    ``thin_halo.tcl``            every halo cut to 2 um               halo
    ``signals_on_topmetal.tcl``  MAX_ROUTING_LAYER set to TopMetal1   layers
    ``missing_tap.tcl``          the mid-west VDD tap removed         taps
+   ``uncut_strap.tcl``          the southern VSS strap closed across taps
+                                the south-west VDD pin
    ============================ ==================================== ============
 
 10. Repair on the routed database

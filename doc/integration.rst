@@ -185,24 +185,54 @@ scan port takes 16 ns of the 40 ns period outside the block.
 6. Supply
 =========
 
-The block's only supply pins are five taps a rail on TopMetal2, three on the
-south edge and one each at mid-west and mid-east, each sized for 75 mA at
-half the technology LEF's DC limits. The chip's TopMetal2 straps must reach
-every tap, and the straps that feed a tap must carry its current within the
-chip's own rules. The tap centres are given below.
+The block's only supply pins are five a rail on TopMetal2, three on the
+south edge and one each at mid-west and mid-east. Each pin is drawn metal
+that runs at 10 um wide from the die edge to a tap over a TopMetal1 strap
+of its rail, and each is sized for 75 mA at half the technology LEF's DC
+limits. The chip feeds each pin with a TopMetal2 strap of the pin's width
+that comes from outside the outline, in line with the pin, and overlaps it
+by 5 um from the die edge. The strap crosses no metal of the other rail,
+and it must carry the pin's current within the chip's own rules. The pins
+are given below (um, block origin at the die's lower left corner).
 
-.. table:: Supply taps, TopMetal2, um
+.. table:: Supply pins, TopMetal2, um
 
-   ====== ====================== ======================
-   Rail   South edge             Mid-west, mid-east
-   ====== ====================== ======================
-   VDD    (575.78, 32.35),       (31.78, 882.35),
-          (1,731.78, 32.35),     (3,465.78, 882.35)
-          (2,887.78, 32.35)
-   VSS    (592.78, 15.35),       (14.78, 865.35),
-          (1,748.78, 15.35),     (3,448.78, 865.35)
-          (2,904.78, 15.35)
-   ====== ====================== ======================
+   ====== =========== ======================================== ============
+   Rail   Pin         Rectangle, x0 y0 x1 y1                   Die edge
+   ====== =========== ======================================== ============
+   VDD    south-west  570.78  0.00    580.78   37.35           south
+   VDD    south       1726.78 0.00    1736.78  37.35           south
+   VDD    south-east  2882.78 0.00    2892.78  37.35           south
+   VDD    mid-west    0.00    877.35  36.78    887.35          west
+   VDD    mid-east    3460.78 877.35  3490.56  887.35          east
+   VSS    south-west  587.78  0.00    597.78   20.35           south
+   VSS    south       1743.78 0.00    1753.78  20.35           south
+   VSS    south-east  2899.78 0.00    2909.78  20.35           south
+   VSS    mid-west    0.00    860.35  19.78    870.35          west
+   VSS    mid-east    3443.78 860.35  3490.56  870.35          east
+   ====== =========== ======================================== ============
+
+Inside the outline the chip may use TopMetal2 only on these pins. Every
+other part of the outline (0, 0) to (3,490.56, 1,757.70) is closed to the
+chip's TopMetal2, and the abstract shows it as one TopMetal2 obstruction
+that leaves 5.0 um clear around each pin and covers every other TopMetal2
+shape of the block (``flow/views/lef_supply.py``). The script stops when a
+supply pin of the abstract differs from the database's or reaches no die
+edge, or when the abstract has no TopMetal2 obstruction, and ``make
+views-lef-supply-case`` requires two of those stops. Outside the outline the
+chip's straps keep 5 um from each other where they run side by side for
+more than 50 um (TM2.bR): the VDD and VSS pins of a pair are 7 um apart, so
+straps of the pins' width in line with them meet that rule. ``make
+check-tap-access`` draws such a strap to every pin of the filled GDS and
+requires the kit's TopMetal2 rules clean and each strap on its own rail
+alone.
+
+The sign-off figures below are those of release 1.0, whose taps were
+squares inside the outline and were the sources of the analysis. They are
+taken again, with the sources where the chip's straps meet the pins at the
+die edge, once the layout with the pins is routed. At the floorplan the
+pins raise the estimated drop from 0.39% to 0.51% on VDD and from 0.40% to
+0.54% on VSS (floorplan document, static IR drop).
 
 The sign-off figures of the supply are given below. The peak is the
 testbench's full-occupancy workload (bench ``test=workload``, func mode),
