@@ -210,7 +210,7 @@ correlate:
 	status=$$?; wait $$! || status=1; \
 	test $$status -eq 0 || { tail -n 20 $(CORRELATE_OUT)/global.log $(CORRELATE_OUT)/placement.log; exit 1; }
 	grep -h "FLW-0944" $(CORRELATE_OUT)/extracted.log $(CORRELATE_OUT)/global.log $(CORRELATE_OUT)/placement.log
-	python3 flow/checks/correlate.py $(CORRELATE_OUT) $(CORRELATE_RC) | tee $(CORRELATE_OUT)/correlate.txt
+	python3 flow/checks/correlate.py $(CORRELATE_OUT) | tee $(CORRELATE_OUT)/correlate.txt
 
 # ----------------------------------------------------------------------------
 # Routed timing at sign-off's corner scale

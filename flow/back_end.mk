@@ -23,6 +23,11 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 export HOLD_SLACK_MARGIN ?= 0.1
 
+# Setup is repaired after the tree and after global routing with this much
+# to spare, against the estimate of flow/layer_rc.tcl (run record of the
+# correlation)
+export SETUP_SLACK_MARGIN ?= 0.1
+
 # ----------------------------------------------------------------------------
 # Electrical repair margins
 # ----------------------------------------------------------------------------

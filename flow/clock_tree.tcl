@@ -73,7 +73,9 @@ proc clock_tree::wire {name input_net x0 y0 x1 y1} {
 # The platform's clock wire estimate suits minimum-width leaf routing. The
 # trunks run at double width on Metal3 to Metal5, where it overstates their
 # resistance several times, so Metal4 stands for every clock net.
-set_wire_rc -clock -layer Metal4
+foreach corner $::env(CORNERS) {
+  set_wire_rc -clock -layer Metal4 -corner $corner
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan landmarks

@@ -52,6 +52,10 @@ export POST_PDN_TCL        = $(FLOW_DIR)/taps.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
+# Estimates before routing, by corner, from the correlation with the
+# extraction (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE ?= $(FLOW_DIR)/layer_rc.tcl
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -7,6 +7,8 @@
 # with chains of the smallest buffer. Repairing setup here, on placement
 # parasitics at both corners, leaves the clock tree stage a placed design
 # that already meets the functional period.
+# The stock stage reads the platform's wire values after its first hook
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 300
 detailed_placement

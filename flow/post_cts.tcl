@@ -9,7 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 
 # Clock wires as in clock_tree.tcl
-set_wire_rc -clock -layer Metal4
+foreach corner $::env(CORNERS) {
+  set_wire_rc -clock -layer Metal4 -corner $corner
+}
 
 # ----------------------------------------------------------------------------
 # Leaf reach

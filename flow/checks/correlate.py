@@ -2,13 +2,13 @@
 # ============================================================================
 # correlate.py : correlation tables of estimates against the extraction
 # ============================================================================
-# Usage: correlate.py DIR LAYER_RC.tcl
+# Usage: correlate.py DIR
 #
 # Reads the sessions of correlate.tcl in DIR and prints, per routing layer
 # and on the worst setup paths, the wire capacitance, resistance, delays and
 # slack under the placement estimate, the global-route estimate and the
-# extraction that sign-off times. LAYER_RC.tcl holds the layer values that
-# the estimates used. Any line that cannot be read stops the script.
+# extraction that sign-off times, with the layer values that the estimates
+# used. Any line that cannot be read stops the script.
 import re
 import statistics
 import sys
@@ -19,7 +19,7 @@ LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 # A pin line of a full path report: cap, slew, incr, time, edge, pin, cell
 PIN_LINE = re.compile(r"^\s*((?:-?\d+\.\d+\s+){3,4})([\^v])\s+(\S+)\s+\(([^)]+)\)\s*$")
 SLACK_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
-CLOCK_PINS = {"CLK", "A_CLK", "B_CLK", "GATE"}
+CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 
 
 def fail(message):
@@ -27,18 +27,17 @@ def fail(message):
 
 
 def read_layer_rc(path):
+    """Layer values of the estimate at slow: layer, ohm/um, fF/um."""
     values = {}
-    pattern = re.compile(r"^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)(?:\s+-corner\s+(\S+))?")
     with open(path) as lines:
-        for line in lines:
-            match = pattern.match(line)
-            if match:
-                layer, resistance, capacitance, corner = match.groups()
-                if corner in (None, "slow"):
-                    values[layer] = (float(resistance), float(capacitance))
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 3 or fields[0] not in LAYERS:
+                fail(f"{path}:{number}: unparsed line")
+            values[fields[0]] = (float(fields[1]), float(fields[2]))
     for layer in LAYERS:
         if layer not in values:
-            fail(f"{path}: no slow values for {layer}")
+            fail(f"{path}: no values for {layer}")
     return values
 
 
@@ -72,12 +71,12 @@ def read_paths(path):
                 numbers, edge, pin, cell = match.groups()
                 numbers = [float(number) for number in numbers.split()]
                 cap = numbers[0] if len(numbers) == 4 else None
-                arrival.append((pin, cell, numbers[-2], cap))
+                arrival.append((pin, cell, numbers[-2], cap, numbers[-3]))
         if slack is None or not arrival:
             fail(f"{path}: path to {endpoint} has no slack or no arrival")
         # The data path begins at the launch register's clock pin or a port
         start = 0
-        for index, (pin, cell, incr, cap) in enumerate(arrival):
+        for index, (pin, cell, incr, cap, slew) in enumerate(arrival[:-1]):
             if pin.split("/")[-1] in CLOCK_PINS:
                 start = index
         data = arrival[start:]
@@ -85,7 +84,7 @@ def read_paths(path):
         wire = cell_delay = 0.0
         caps = 0.0
         stages = 0
-        for index, (pin, cell, incr, cap) in enumerate(data[1:]):
+        for index, (pin, cell, incr, cap, slew) in enumerate(data[1:]):
             output = (index % 2 == 0) if first_is_output else (index % 2 == 1)
             if output:
                 cell_delay += incr
@@ -94,7 +93,8 @@ def read_paths(path):
                     caps += cap
             else:
                 wire += incr
-        paths[endpoint] = dict(slack=slack, wire=wire, cell=cell_delay, stages=stages, cap=caps)
+        paths[endpoint] = dict(slack=slack, wire=wire, cell=cell_delay, stages=stages, cap=caps,
+                               slew=max(point[4] for point in data))
     if not paths:
         fail(f"{path}: no paths")
     return paths
@@ -116,74 +116,118 @@ def read_nets(path):
 
 
 def read_lengths(path):
-    """report_wire_length -verbose: a net line, then a length per layer."""
+    """report_wire_length -file: a header, then one net a line with a length per layer."""
     lengths = {}
-    net_line = re.compile(r"Net (\S+) (?:global|detailed) route wire length: ([\d.]+)um")
-    layer_line = re.compile(r"^\s+Layer (\S+): ([\d.]+)um\s*$")
-    name = None
+    header = None
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
-            match = net_line.search(line)
-            if match:
-                name = match.group(1)
-                lengths[name] = {layer: 0.0 for layer in LAYERS}
+            fields = line.split()
+            if not fields:
                 continue
-            match = layer_line.match(line)
-            if match:
-                if name is None:
-                    fail(f"{path}:{number}: a layer before the first net")
-                layer, length = match.groups()
-                if layer not in lengths[name]:
-                    fail(f"{path}:{number}: net {name} on {layer}")
-                lengths[name][layer] += float(length)
+            if fields[0] == "tool":
+                header = fields
                 continue
-            if line.strip():
+            if header is None or len(fields) != len(header):
+                fail(f"{path}:{number}: unparsed line")
+            row = dict(zip(header, fields))
+            try:
+                lengths[row["net"]] = {layer: float(row[f"{layer}_wl"]) for layer in LAYERS}
+            except (KeyError, ValueError):
                 fail(f"{path}:{number}: unparsed line")
     if not lengths:
         fail(f"{path}: no nets")
     return lengths
 
 
+def read_spef_resistance(path):
+    """Sum of the resistances of each net of a SPEF file, in ohms."""
+    names = {}
+    totals = {}
+    section = None
+    net = None
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            keyword = fields[0]
+            if keyword == "*R_UNIT" and (len(fields) != 3 or fields[1:] != ["1", "OHM"]):
+                fail(f"{path}:{number}: resistance unit {fields[1:]}")
+            if keyword == "*NAME_MAP":
+                section = "map"
+                continue
+            if keyword == "*D_NET":
+                section = None
+                net = names.get(fields[1], fields[1])
+                totals[net] = 0.0
+                continue
+            if keyword in ("*CONN", "*CAP", "*RES", "*END", "*PORTS"):
+                section = keyword
+                continue
+            if keyword.startswith("*") and section == "map" and len(fields) == 2:
+                names[keyword] = fields[1].replace("\\", "")
+                continue
+            if section == "*RES":
+                if len(fields) != 4:
+                    fail(f"{path}:{number}: unparsed resistance line")
+                totals[net] += float(fields[3])
+    if not totals:
+        fail(f"{path}: no nets")
+    return totals
+
+
+def quartiles(values):
+    ordered = sorted(values)
+    return ordered[len(ordered) // 2], ordered[(3 * len(ordered)) // 4]
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: correlate.py DIR LAYER_RC.tcl")
-    folder, rc_file = sys.argv[1], sys.argv[2]
-    layer_rc = read_layer_rc(rc_file)
+    if len(sys.argv) != 2:
+        sys.exit("usage: correlate.py DIR")
+    folder = sys.argv[1]
+    layer_rc = read_layer_rc(f"{folder}/layer_rc.txt")
     paths = {session: read_paths(f"{folder}/paths_{session}.rpt") for session in SESSIONS}
     nets = {session: read_nets(f"{folder}/nets_{session}.txt") for session in SESSIONS}
     detailed = read_lengths(f"{folder}/lengths_detailed.txt")
     global_lengths = read_lengths(f"{folder}/lengths_global.txt")
 
     # Layers: nets with at least 90% of their routed length on one layer
-    print("Table 1: signal nets by their main layer, slow corner")
-    print(f"{'Layer':8} {'Nets':>6} {'Routed um':>11} {'GR um':>11} {'C est fF/um':>11} "
-          f"{'C ext fF/um':>11} {'ext/GR est':>10} {'ext/place':>10}")
+    resistance = read_spef_resistance(f"{folder}/6_final_slow.spef")
+    print("Table 1: signal nets with at least 90% of their routed length on one layer, slow corner,")
+    print("extraction per routed micron (median and upper quartile) against the layer values of the estimate")
+    print(f"{'Layer':8} {'Nets':>6} {'Routed mm':>10} {'GR mm':>8} {'C est':>8} {'C ext':>8} {'C ext q3':>9} "
+          f"{'R est':>8} {'R ext':>8} {'R ext q3':>9} {'ext/GR C':>9} {'ext/pl C':>9}")
+    print(f"{'':8} {'':>6} {'':>10} {'':>8} {'fF/um':>8} {'fF/um':>8} {'fF/um':>9} "
+          f"{'ohm/um':>8} {'ohm/um':>8} {'ohm/um':>9} {'median':>9} {'median':>9}")
     for layer in LAYERS:
         routed = global_total = 0.0
         ratios_global = []
         ratios_place = []
-        per_um = []
+        cap_per_um = []
+        res_per_um = []
         for name, per_layer in detailed.items():
             total = sum(per_layer.values())
             if total < 50.0 or per_layer[layer] < 0.9 * total:
                 continue
-            if name not in nets["extracted"] or name not in nets["global"] or name not in global_lengths:
+            if name not in nets["extracted"] or name not in nets["global"] or name not in global_lengths \
+                    or name not in resistance:
                 continue
             routed += total
             global_total += sum(global_lengths[name].values())
-            extracted = nets["extracted"][name]
-            per_um.append(extracted / total)
+            cap_per_um.append(nets["extracted"][name] / total)
+            res_per_um.append(resistance[name] / total)
             if nets["global"][name] > 0:
-                ratios_global.append(extracted / nets["global"][name])
+                ratios_global.append(nets["extracted"][name] / nets["global"][name])
             if nets["placement"].get(name, 0) > 0:
-                ratios_place.append(extracted / nets["placement"][name])
-        if not per_um:
-            print(f"{layer:8} {0:6d}")
-            continue
-        print(f"{layer:8} {len(per_um):6d} {routed:11.0f} {global_total:11.0f} "
-              f"{layer_rc[layer][1] * 1e3:11.4f} {statistics.median(per_um):11.4f} "
-              f"{statistics.median(ratios_global):10.3f} "
-              f"{statistics.median(ratios_place) if ratios_place else float('nan'):10.3f}")
+                ratios_place.append(nets["extracted"][name] / nets["placement"][name])
+        if len(cap_per_um) < 20:
+            fail(f"{layer}: {len(cap_per_um)} nets, too few to correlate")
+        cap_median, cap_upper = quartiles(cap_per_um)
+        res_median, res_upper = quartiles(res_per_um)
+        print(f"{layer:8} {len(cap_per_um):6d} {routed / 1e3:10.1f} {global_total / 1e3:8.1f} "
+              f"{layer_rc[layer][1]:8.4f} {cap_median:8.4f} {cap_upper:9.4f} "
+              f"{layer_rc[layer][0]:8.3f} {res_median:8.3f} {res_upper:9.3f} "
+              f"{statistics.median(ratios_global):9.3f} {statistics.median(ratios_place):9.3f}")
 
     # All nets
     common = [name for name in nets["extracted"] if name in nets["global"] and name in nets["placement"]]
@@ -211,6 +255,14 @@ def main():
               f"{grt['wire']:7.3f} {ext['wire']:7.3f} {grt['cell']:7.3f} {ext['cell']:7.3f}")
     differences = [paths["global"][e]["slack"] - paths["extracted"][e]["slack"] for _, e in rows]
     place_differences = [paths["placement"][e]["slack"] - paths["extracted"][e]["slack"] for _, e in rows]
+    # Paths that the repair leaves within slew: no stage slower than 1 ns
+    # under either parasitics
+    clean = [e for _, e in rows if max(paths[s][e]["slew"] for s in ("global", "extracted")) < 1.0]
+    if clean:
+        clean_differences = sorted(paths["global"][e]["slack"] - paths["extracted"][e]["slack"] for e in clean)
+        print()
+        print(f"{len(clean)} of them with every stage slew under 1 ns: global-route minus extracted slack, "
+              f"median {statistics.median(clean_differences):+.3f} ns, largest {clean_differences[-1]:+.3f} ns")
     print()
     print(f"{len(rows)} endpoints: global-route slack minus extracted slack, median {statistics.median(differences):+.3f} ns, "
           f"largest {max(differences):+.3f} ns; placement minus extracted, median "

@@ -11,7 +11,8 @@
 # The extracted session picks the worst setup endpoints at the slow corner
 # and writes them to CORRELATE_DIR/endpoints.txt; the estimate sessions
 # report the paths to the same endpoints. Layer RC comes from
-# LAYER_PARASITICS_FILE when the flow sets it, else from the platform.
+# LAYER_PARASITICS_FILE when the flow sets it, else from the platform, and
+# the global session writes the values in effect at slow (layer_rc.txt).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -22,7 +23,7 @@ file mkdir $out_dir
 
 set ::env(RESULTS_DIR) $::env(CORRELATE_RESULTS)
 if {$session eq "extracted"} {
-  load_design 6_final.odb 6_final.sdc
+  load_design 6_final.odb 6_1_fill.sdc
 } else {
   load_design 5_1_grt.odb 5_1_grt.sdc
 }
@@ -50,13 +51,31 @@ switch $session {
   }
 }
 
+# Layer values of the estimate in effect at slow, ohm/um and fF/um
+if {$session eq "global"} {
+  set tech   [[ord::get_db] getTech]
+  set stream [open $out_dir/layer_rc.txt w]
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    puts $stream [format "%s %.6g %.6g" $layer_name \
+      [expr {[est::layer_resistance $layer [sta::find_scene slow]] * 1e-6}] \
+      [expr {[est::layer_capacitance $layer [sta::find_scene slow]] * 1e9}]]
+  }
+  close $stream
+}
+
 # Worst endpoints, or those of the extracted session
 set endpoint_file $out_dir/endpoints.txt
 if {$session eq "extracted"} {
-  set endpoints {}
+  # One path a group and endpoint, the worst of every group together
+  set ranked {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
                       -sort_by_slack -scenes slow] {
-    lappend endpoints [get_full_name [[$path_end path] pin]]
+    lappend ranked [list [get_property $path_end slack] [get_full_name [[$path_end path] pin]]]
+  }
+  set endpoints {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+    lappend endpoints [lindex $entry 1]
   }
   set stream [open $endpoint_file w]
   puts $stream [join $endpoints \n]
