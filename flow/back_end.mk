@@ -44,6 +44,10 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
+# The repair at global routing runs in POST_GLOBAL_ROUTE_TCL, in passes that
+# each end with a fresh estimate of the whole block
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # One run ended the stock 30 rounds with one overflowed gcell at an SRAM
 # corner and stopped. Other runs of the same tree needed 16 to 19 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
