@@ -72,11 +72,13 @@ if {$scan_controls_free} {
     set_input_delay {*}$core_outside -max 3.33 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0  [get_ports scan_en]
 
-    # scan_en changes only between shift and capture, at the 40 ns test clock,
-    # and both sign-off modes hold it constant. Its paths get four core periods
-    # (33.3 ns) so that the flow does not size them for the functional clock.
-    set_multicycle_path -setup 4 -from [get_ports scan_en]
-    set_multicycle_path -hold  3 -from [get_ports scan_en]
+    # scan_en changes only at the 40 ns shift clock, where sign-off's shift
+    # mode times it with 16 ns outside the block. Three core periods less this
+    # 3.33 ns budget leave its paths 21.37 ns, less than the 23.75 ns that
+    # the shift mode allows, so this multicycle is a tighter stand-in for the
+    # shift-mode check and claims nothing about the functional clock.
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold  2 -from [get_ports scan_en]
 }
 
 # Scan chains 0 to 14

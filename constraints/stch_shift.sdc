@@ -28,9 +28,8 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Shift opens every clock gate, selects the scan input of every register and
-# bypasses the reset synchronizers
-set_case_analysis 1 [get_ports scan_en]
+# Held at 1 through shift and capture, to bypass the reset synchronizers.
+# scan_en stays free, so this mode also times its fall before a capture edge.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -56,6 +55,10 @@ set_input_delay  {*}$core_outside -min 0.0  $core_scan_in
 set_output_delay {*}$core_outside -max 16.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0  $core_scan_out
 
+# Scan enable, changed by the tester with the scan inputs
+set_input_delay  {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0.0  [get_ports scan_en]
+
 # Functional ports keep their functional budgets
 set_input_delay  {*}$core_outside -max 3.3  [get_ports local_*]
 set_input_delay  {*}$core_outside -min 0.0  [get_ports local_*]
@@ -76,6 +79,10 @@ set_input_delay  {*}$ring_outside -max 16.0 [get_ports {scan_in[15]}]
 set_input_delay  {*}$ring_outside -min 0.0  [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0.0  [get_ports {scan_out[15]}]
+
+# Scan enable, also against the ring clock for its own registers
+set_input_delay  {*}$ring_outside -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0.0  -add_delay [get_ports scan_en]
 
 # Register ring
 set_input_delay  {*}$ring_outside -max 20.0 [get_ports ring_in_*]
@@ -104,3 +111,21 @@ set_max_delay  -ignore_clock_latency 8.3167 -from [get_clocks ring_clk] -to [get
 set_max_delay  -ignore_clock_latency 8.3167 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_en is timed against each clock at that clock's own registers and clock
+# gates. Paired with the other clock it would count as a crossing under the
+# bound above, which is meant for the functional handshakes, so that pairing
+# is bounded at one shift period instead, as an asynchronous input would be,
+# and its hold is cut by the false paths above. Only clocked cells are
+# sorted, so the antenna diodes on the scan_en net drop out.
+set scan_enables(core_clk) {}
+set scan_enables(ring_clk) {}
+foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+        foreach clock [get_property $clock_pin clocks] {
+            lappend scan_enables([get_name $clock]) $pin
+        }
+    }
+}
+set_max_delay  -ignore_clock_latency 40.0 -from [get_clocks core_clk] -to $scan_enables(ring_clk)
+set_max_delay  -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -to $scan_enables(core_clk)

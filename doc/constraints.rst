@@ -20,21 +20,24 @@ The block is timed in two modes, each with its own SDC file, as listed below.
 
 .. table:: Modes
 
-   ====== ============== ============== =========== ============= ====================
-   Mode   ``core_clk``   ``ring_clk``   ``scan_en`` ``test_mode`` SDC
-   ====== ============== ============== =========== ============= ====================
-   func   8.3167 ns      50 ns          0           0             ``stch_func.sdc``
-   shift  40 ns          40 ns          1           1             ``stch_shift.sdc``
-   ====== ============== ============== =========== ============= ====================
+   ====== ============== ============== ============ ============= ====================
+   Mode   ``core_clk``   ``ring_clk``   ``scan_en``  ``test_mode`` SDC
+   ====== ============== ============== ============ ============= ====================
+   func   8.3167 ns      50 ns          0            0             ``stch_func.sdc``
+   shift  40 ns          40 ns          timed input  1             ``stch_shift.sdc``
+   ====== ============== ============== ============ ============= ====================
 
-The func mode includes the BIST, which runs on ``core_clk`` at speed. In
-shift mode ``scan_en`` opens every clock gate and selects the scan input of
-every register, and ``test_mode`` bypasses the reset synchronizers.
+The func mode includes the BIST, which runs on ``core_clk`` at speed. The
+shift mode covers scan test at the shift clock: ``test_mode`` bypasses the
+reset synchronizers, and ``scan_en`` at 1 opens every clock gate and selects
+the scan input of every register. ``scan_en`` is left free in this mode and
+timed as an input (section 5.2), so the mode times the shift cycles, the
+fall of ``scan_en`` and the capture edge that follows it.
 
-Sign-off reads each mode's file with the test controls held by case analysis.
-The flow reads ``stch_func.sdc`` alone, and there ``scan_en`` is left free
-(section 5.2). The two uses are told apart by
-``SIGNOFF_MODE``, which only sign-off sets.
+Sign-off holds both test controls at 0 by case analysis in func mode, and
+``test_mode`` at 1 in shift mode. The flow reads ``stch_func.sdc`` alone,
+and there ``scan_en`` is left free (section 5.2). The two uses are told
+apart by ``SIGNOFF_MODE``, which only sign-off sets.
 
 2. Uncertainty and variation
 ============================
@@ -139,6 +142,8 @@ with every minimum delay at 0 ns.
    ``scan_out[14:0]``              ``core_clk``               16 ns        23.75 ns
    ``scan_in[15]``                 ``ring_clk``   16 ns                    22.5 ns
    ``scan_out[15]``                ``ring_clk``               16 ns        22.5 ns
+   ``scan_en``                     ``core_clk``   16 ns                    23.75 ns
+   ``scan_en``                     ``ring_clk``   16 ns                    22.5 ns
    ``local_*``                     ``core_clk``   3.3 ns                   36.45 ns
    ``left_in_*``, ``right_in_*``   ``core_clk``   4.2 ns                   35.55 ns
    ``left_out_*``, ``right_out_*`` ``core_clk``               4.2 ns       35.55 ns
@@ -149,7 +154,9 @@ with every minimum delay at 0 ns.
 
 The scan ports reach the chip's test port over chip-level wiring whose timing
 is set at the top. They take the same 40% of the period outside the block as
-in func mode, 16 ns of 40 ns.
+in func mode, 16 ns of 40 ns. ``scan_en`` comes from the tester over the
+same kind of wiring and takes the same 16 ns, against each clock at that
+clock's registers and clock gates (section 5.2).
 
 The functional ports keep their func budgets in nanoseconds. A port delay
 outside the block is made of a neighbour's register and the wire between, and
@@ -176,19 +183,59 @@ reset nets buffered to a known delay.
 5.2 Test controls
 -----------------
 
-``scan_en`` and ``test_mode`` are static in every use of the block. They are
-0 in operation and 1 while shifting, and change only between shift and
-capture, several shift periods apart. Sign-off therefore holds them by case
-analysis, at 0 in func mode and at 1 in shift mode.
+``test_mode`` is static. It is 0 in operation and 1 throughout scan test,
+and sign-off holds it by case analysis, at 0 in func mode and at 1 in shift
+mode.
 
-The flow leaves ``scan_en`` free, because with it held at 0 the timer would
-not time the scan shift paths, and hold repair would not see them. In the
-flow it is timed as a ``core_clk`` input with the 3.33 ns budget of the scan
-ports, and its paths get four core periods (33.3 ns, within the 40 ns shift
-period) by a multicycle path that only the flow reads. Without that, the
-first placement spent its repair on the net to about 9,000 scan enables and
-still missed by 2.8 ns. ``test_mode`` is held at 0 in the flow as well,
-because the reset bypass that it selects is timed in the shift mode.
+``scan_en`` is 0 in operation, and sign-off holds it at 0 in func mode. In
+scan test it is 1 while shifting, falls before each capture edge and rises
+again after it. A tester may change it right after the last shift edge, so
+the capture edge can follow the change by one shift period. The shift mode
+therefore leaves ``scan_en`` free and times it as an input of both shift
+clocks, with the 16 ns of the scan ports outside the block. Each scan
+register and clock gate test enable is timed against its own clock, which
+gives the time inside listed below.
+
+.. table:: scan_en in shift mode
+
+   ============== ========== =========== =================== ============
+   Clock          Period     Input max   Setup uncertainty   Inside
+   ============== ========== =========== =================== ============
+   ``core_clk``   40 ns      16 ns       0.25 ns             23.75 ns
+   ``ring_clk``   40 ns      16 ns       1.5 ns              22.5 ns
+   ============== ========== =========== =================== ============
+
+The input delay counts from the mean clock arrival at the registers, like
+every port budget (section 3). At the block's port ``scan_en`` must
+therefore be stable 24 ns (40 ns less 16 ns) before the capture edge at the
+mean clock arrival, and the block's own network takes from that what its
+slowest scan enable needs, which sign-off's shift-mode slack on these paths
+measures. The minimum input delay is 0 ns, so hold is checked against a
+change at the clock edge. Paired with the other clock, ``scan_en`` would
+count as a crossing under the bound of section 6.2, so there it is bounded
+at one shift period, as an asynchronous input would be.
+
+The sign-off configuration also lists ``scan_en`` as an inserted input held
+at 0. That is the value at which the netlists are simulated and proved
+equal to the RTL, and it does not hold ``scan_en`` in timing.
+
+The flow has a single SDC, the func one, and leaves ``scan_en`` free in it,
+because with ``scan_en`` held at 0 the timer would not time the scan shift
+paths, and hold repair would not see them. There ``scan_en`` is a
+``core_clk`` input with the 3.33 ns budget of the scan ports, and its paths
+get three core periods by a multicycle path that only the flow reads. Three
+periods less the input delay and the setup uncertainty leave 21.37 ns
+(3 x 8.3167 - 3.33 - 0.25), less than the 23.75 ns and 22.5 ns of the
+shift mode, and hold is checked at the launch edge in both. Paths to the
+``ring_clk`` registers fall under the tighter crossing bound in the flow.
+The multicycle path is therefore no statement about the functional clock,
+which never sees ``scan_en`` change, and needs no proof or bench assertion.
+It stands in for the shift-mode check, which sign-off makes on the same
+paths, and is tighter than it, so a layout that meets the flow's form also
+meets sign-off's. Without it, the first placement spent its repair on the
+net to about 9,000 scan enables and still missed by 2.8 ns. ``test_mode``
+is held at 0 in the flow, because the reset bypass that it selects is timed
+in the shift mode.
 
 6. Clock-domain crossings
 =========================
@@ -253,17 +300,22 @@ the same reason written above it in the file.
    ``set_case_analysis 0`` on ``scan_en``               func   held at 0 in operation; sign-off only, the flow
                                                                leaves it free (section 5.2)
    ``set_case_analysis 0`` on ``test_mode``             func   held at 0 in operation, in the flow too
-   ``set_multicycle_path`` 4 setup, 3 hold, from        flow   changes only at the 40 ns test clock; flow only,
-   ``scan_en``                                                 sign-off holds it constant (section 5.2)
-   ``set_case_analysis 1`` on ``scan_en``,              shift  shift opens the clock gates, selects the scan
-   ``test_mode``                                               inputs and bypasses the reset synchronizers
+   ``set_multicycle_path`` 3 setup, 2 hold, from        flow   tighter stand-in for the shift-mode check of
+   ``scan_en``                                                 ``scan_en``; flow only (section 5.2)
+   ``set_case_analysis 1`` on ``test_mode``             shift  bypasses the reset synchronizers through shift
+                                                               and capture
+   ``set_max_delay`` from each clock to the other       shift  ``scan_en`` is timed against each clock at its
+   clock's ``scan_en`` pins                                    own registers; the other pairing is bounded at
+                                                               one shift period (section 5.2)
    ``set_max_delay`` from ``core_rst_n``,               both   asynchronous assertion, synchronized release
    ``ring_rst_n``, with ``set_false_path -hold``               (section 5.1)
    ``set_max_delay`` between ``core_clk`` and           both   asynchronous clocks, handshake with two-stage
    ``ring_clk``, with ``set_false_path -hold``                 synchronizers (section 6)
    ==================================================== ====== ================================================
 
-There is no multicycle path and no false path inside one clock.
+Sign-off reads no multicycle path and no false path inside one clock. The
+flow's multicycle path on ``scan_en`` is the only one in the files, and it
+stands in for the shift-mode check (section 5.2).
 
 8. Scan chains
 ==============
@@ -353,3 +405,4 @@ Synthesis is the flow's Yosys script, with the settings of
 Register names keep their instance path in flat synthesis, which the scan
 scripts and the equivalence check rely on. Synthesized cells are counted
 without the buffers that ABC inserts, since the floorplan removes them.
+

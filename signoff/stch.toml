@@ -101,6 +101,11 @@ name      = ["scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
 # Functional ports keep their budgets in shift
 [[timing.port]]
 name     = ["local_*"]
