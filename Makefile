@@ -512,12 +512,11 @@ views: antenna fill
 	done
 	$(MAKE) --no-print-directory views-lef
 	cp $(FINAL_RESULTS)/6_final_fill.gds $(VIEWS)/stch.gds
-	cp $(FINAL_RESULTS)/6_final.v       $(VIEWS)/stch.v
 	cp $(FINAL_RESULTS)/6_final.spef    $(VIEWS)/stch.spef
-	cp constraints/stch_func.sdc  $(VIEWS)/stch_func.sdc
-	cp constraints/stch_shift.sdc $(VIEWS)/stch_shift.sdc
 	cp flow/pin_order.txt         $(VIEWS)/pin_order.txt
+	rm -f $(VIEWS)/stch_func.sdc $(VIEWS)/stch_shift.sdc
 	$(MAKE) --no-print-directory views-extra
+	$(MAKE) --no-print-directory views-sdc
 
 # The abstract with its antenna entries, from the abstract and database of
 # variant views
@@ -756,7 +755,8 @@ check-supply-em-case:
 # - views: the hand-off views, then checks: each of the project's checks of
 #   the hand-off, CHECK_JOBS at once;
 # - after: supply electromigration and its case, which read the sign-off
-#   run's workload power, once the sign-off command has ended.
+#   run's workload power, and the view SDC check and its case, which compare
+#   with its slack, once the sign-off command has ended.
 # Each check runs even where another fails; make signoff fails if any does.
 # No check's result depends on how many run at once or on the cores given
 # to the sign-off command; the stages before the fill keep their pinned
@@ -769,7 +769,7 @@ SIGNOFF_LONG      = drc-extra antenna-drc drc-extra-case antenna-drc-case
 SIGNOFF_CHECKS    = check-clock-tree check-clock-tree-cases check-final-layout check-final-layout-case \
                     scan-shift scan-shift-case four-state-final fill-timing views-lef-case \
                     check-antenna-margin check-antenna-margin-case
-SIGNOFF_AFTER     = check-supply-em check-supply-em-case views-supply
+SIGNOFF_AFTER     = check-supply-em check-supply-em-case views-supply check-view-sdc check-view-sdc-case
 RUN_PARALLEL      = MAKE="$(MAKE)" flow/run_parallel.sh
 
 signoff: fill

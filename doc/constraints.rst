@@ -37,7 +37,9 @@ fall of ``scan_en`` and the capture edge that follows it.
 Sign-off holds both test controls at 0 by case analysis in func mode, and
 ``test_mode`` at 1 in shift mode. The flow reads ``stch_func.sdc`` alone,
 and there ``scan_en`` is left free (section 5.2). The two uses are told
-apart by ``SIGNOFF_MODE``, which only sign-off sets.
+apart by ``SIGNOFF_MODE``, which only sign-off sets. The hand-off views
+carry the constraints of each sign-off mode as standalone files
+(section 10).
 
 2. Uncertainty and variation
 ============================
@@ -406,3 +408,60 @@ Register names keep their instance path in flat synthesis, which the scan
 scripts and the equivalence check rely on. Synthesized cells are counted
 without the buffers that ABC inserts, since the floorplan removes them.
 
+10. Constraints in the hand-off views
+=====================================
+
+The files under ``constraints/`` need the sign-off library, which resolves
+each port's reference register, and they branch on ``SIGNOFF_MODE``. A chip
+team reads neither, so ``make views`` writes one standalone SDC for each
+sign-off mode and corner, listed below.
+
+.. table:: View SDC files
+
+   ======================== ======= ================= ====================
+   File                     Mode    Corner            Parasitics
+   ======================== ======= ================= ====================
+   ``stch_func_slow.sdc``   func    slow_1p08V_125C   ``stch_slow.spef``
+   ``stch_func_typ.sdc``    func    typ_1p20V_25C     ``stch_typ.spef``
+   ``stch_func_fast.sdc``   func    fast_1p32V_m40C   ``stch_fast.spef``
+   ``stch_shift_slow.sdc``  shift   slow_1p08V_125C   ``stch_slow.spef``
+   ``stch_shift_typ.sdc``   shift   typ_1p20V_25C     ``stch_typ.spef``
+   ``stch_shift_fast.sdc``  shift   fast_1p32V_m40C   ``stch_fast.spef``
+   ======================== ======= ================= ====================
+
+``flow/views/view_sdc.tcl`` reads each mode's file as sign-off does, in one
+OpenROAD session for each corner, on the hand-off database with that
+corner's parasitics, and writes the result back with ``write_sdc``. Every
+port delay is then made numeric by one rule. OpenSTA counts a delay with a
+reference pin from that pin's clock arrival of the check's own kind (late
+for a setup check, early for a hold check) and gives no reconvergence
+credit. So the numeric delay is the budget of section 4 plus the reference
+register's late clock arrival for ``-max``, or its early arrival for
+``-min``, on inputs, and the budget less the same arrival on outputs. The
+arrivals differ by corner, which is why each corner has its own file. Each
+file names its reference registers and their arrivals in its header.
+
+The parasitics are the views' own, the nominal extraction scaled by 1.12
+at slow and 0.88 at fast, which is how sign-off extracts and scales them.
+The files hold the clocks with their uncertainty and ``set_propagated_clock``,
+the derates, the case analysis, every exception with its pins written out,
+the driving cells and loads, in ns and pF, and
+``set_operating_conditions -analysis_type on_chip_variation``. They hold no
+``source``, no variable and no branch. A tool that reads them must enable
+recovery, removal and clock gating checks itself, as sign-off does, because
+these are tool settings and not constraints.
+
+The view netlist ``stch.v`` keeps the antenna diodes, because the
+parasitics hold their pins. Without them the worst setup slack at slow read
+11 ps better than sign-off's on the test vehicle of the run record (view
+SDC).
+
+``make check-view-sdc`` times each file in a fresh OpenSTA session (the
+``sta`` binary) that reads only the netlist ``stch.v``, the kit's Liberty
+of the corner, the corner's parasitics and the view SDC. The session runs
+under ``strace`` and must open no file of the sign-off installation, and
+the file must hold no ``source``, variable, namespace or reference pin.
+Every loaded net must carry parasitics. The worst setup and hold slack of
+each mode and corner must then equal the sign-off run's within 10 ps.
+``make check-view-sdc-case`` puts a ``source`` of the sign-off library into
+a copy of ``stch_func_slow.sdc``, and the check must fail on it.

@@ -1,5 +1,5 @@
 # ============================================================================
-# pg_netlist.tcl : final netlist with supply connections for LVS
+# pg_netlist.tcl : final netlists, with supply connections and without
 # ============================================================================
 
 read_db $::env(PG_NETLIST_DB)
@@ -55,5 +55,12 @@ dict for {name count} $masters {
 set out $::env(PG_NETLIST_OUT)
 write_verilog -include_pwr_gnd -remove_cells $empty_masters $out.partial
 file rename -force $out.partial $out
+
+# The same cells without supplies, for timing. The flow's own netlist leaves
+# out the antenna diodes as physical cells, but the parasitics hold their
+# pins, and their capacitance is timed as sign-off times it.
+set plain $::env(PG_NETLIST_PLAIN)
+write_verilog -remove_cells $empty_masters $plain.partial
+file rename -force $plain.partial $plain
 puts [format "pg_netlist: %d instances written, %d cells without devices left out (%s)" \
   [expr {[llength [$block getInsts]] - $left_out}] $left_out [join [lsort $empty_masters] ", "]]

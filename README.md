@@ -147,7 +147,8 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make antenna` | the antenna stage: an antenna diode beside the gate nearest the pin of each input port that reaches a gate and has none, except `core_clk` and `ring_clk`, and beside every gate within 10% of its antenna limit by `check_antennas`, the nets that gain one routed with every other wire held, repeated on its own result until no gate is left within the margin, then its final report and GDS (variant antenna, the hand-off); `make check-antenna-margin` holds the hand-off to both rules, and `make check-antenna-margin-case` must fail on the trunk stage's database |
 | `make fill` | metal and Activ fill added to the hand-off GDS (`antenna/6_final_fill.gds`), which sign-off reads |
 | `make fill-timing` | setup at slow extracted without fill and with the fill tied to ground, an upper bound of its effect |
-| `make views` | the hand-off views in `build/views` but the supply reports, with the filled GDS, timing views written without driving cells at the ports, and the abstract with antenna entries on every signal pin (`make views-lef`; `make views-lef-case` must fail on three damaged abstracts); the views are listed in the integration notes, section 2 |
+| `make views` | the hand-off views in `build/views` but the supply reports, with the filled GDS, timing views written without driving cells at the ports, and the abstract with antenna entries on every signal pin (`make views-lef`; `make views-lef-case` must fail on three damaged abstracts), and a standalone SDC for each mode and corner (`make views-sdc`); the views are listed in the integration notes, section 2 |
+| `make check-view-sdc` | each view SDC timed in a fresh OpenSTA session on the view netlist and parasitics, which must open no file of the sign-off installation and give the sign-off run's worst setup and hold slack within 10 ps; `make check-view-sdc-case` must fail on a view SDC that sources the sign-off library |
 | `make views-supply` | the static IR drop and supply electromigration reports of the views, after the sign-off run, whose workload power they read |
 | `make antenna-drc` | the kit's antenna deck, as shipped and in the strict form of the sign-off tool's closing notes, on the hand-off GDS (`build/antenna_drc/final/summary.txt`); `make antenna-drc-case` must fail on a gate under a long Metal1 plate |
 | `make drc-extra` | the kit's extra DRC rules, which sign-off leaves out, flat on 7 x 5 windows of the filled GDS with a 30 um halo (`build/extra_drc/final/summary.json`); `make drc-extra-case` must fail on a narrow NWell |
