@@ -371,12 +371,12 @@ exactly one more run.
 
 The run ``test=bist_faults`` was added after the table above. With it, all
 nine runs passed in ``signoff run signoff/stch.toml --only lock,design,bench
--j 2``, in 3.0 s of simulation together. ``test=bist_faults`` simulated 766 us
+-j 2`` (run 45, commit ``e597a64``), in 3.0 s of simulation together. ``test=bist_faults`` simulated 766 us
 in 0.60 s, checked 4,949 stitched records (all empty), 87 register reads and
 1,088 ``BIST_EN`` changes at the SRAM ports, and read each of the 16 fail bits
 set alone, with pass at 0.
 
-``signoff run signoff/stch.toml --only faults`` (149 s) planted the three
+In run 45, ``signoff run signoff/stch.toml --only faults`` (149 s) planted the three
 faults of section 4.1 one at a time. Each failed ``test=bist_faults``, and the
 other eight runs passed on every one of them. The compare stuck at pass gave
 32 errors (pass set and an empty map after all 16 runs), the blind pass bit 16
@@ -390,7 +390,7 @@ two survivors are listed below with the reason why no check at the ports
 reaches them. Mutant 93 (the function enable of one SRAM collar stuck at 1)
 survived the bench until the SRAM enable rule check was added, and
 ``test=bist`` now catches it. With ``test=bist_faults`` added, the same check
-(``-j 2``) again caught 29 of 30 and 19 of 20 with the same two survivors,
+(``-j 2``, run 45) again caught 29 of 30 and 19 of 20 with the same two survivors,
 and covered 706 of 706 lines and 219 of 219 branches. Its draw holds no
 mutant of the BIST compare, which the planted faults of section 4.1 cover.
 

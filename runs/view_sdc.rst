@@ -2,16 +2,17 @@
 .. view_sdc.rst : standalone view SDC and scan_en timed in shift mode
 .. ============================================================================
 
-=============================================================
-View SDC correlation and scan_en in shift mode, base variant
-=============================================================
+=====================================================================
+Run 47: view SDC against sign-off, and scan_en timed in shift mode
+=====================================================================
 
 1. Run
 ======
 
-The test vehicle is the base variant of release 1.0's flow (checkout at
-``ac8fa6b``), routed but not repaired, so its setup and hold miss. The
-sign-off command judged its timing with this branch's constraints:
+The test vehicle is run 43's base variant of release 1.0's flow (checkout
+at ``ac8fa6b``), routed but not repaired, so its setup and hold miss. The
+sign-off command judged its timing with the constraints of commit
+``7ecad20``:
 
     signoff run signoff/stch.toml --only timing -D work=FLOW -D variant=base -j 2 --out so-2
 
