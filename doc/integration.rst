@@ -407,9 +407,11 @@ its figure and the run that gave it.
                                         verification plan, section 6)
    ==================================== ===================================== ==========================
 
-The bench cannot inject a memory fault, so the ``BIST_FAIL`` bits and a
-failing pass bit are never seen set in simulation (Wimble-STCH verification
-plan, section 7).
+The bench injects one stuck read bit in one SRAM at a time, on port B in
+BIST mode, and sees each of the 16 ``BIST_FAIL`` bits set with the pass bit
+clear (``test=bist_faults``); faults in the array, on the write port, between
+addresses or in several SRAMs at once are not simulated (Wimble-STCH
+verification plan, sections 4.1 and 7).
 
 10. RTL freeze
 ==============

@@ -296,6 +296,7 @@ read-only registers.
    0x14    ``OVERFLOW_RIGHT``     RO     0x0000    right boundary cells beyond four
    ======= ====================== ====== ========= ==============================================================
 
+The lag error bits are 0 until the first settings load after a core reset.
 A write to ``DELAY`` whose bits 7:0 are 0 or more than 160 is ignored, and
 bits 15:8 are not checked. Writing 0 to ``BIST_CONTROL`` has no effect. The
 five counters at 0x10 to 0x14 are 16 bits wide and wrap. They are cleared by a core reset
@@ -327,7 +328,9 @@ by the same kind of transfer in the other direction. A read returns the core's
 value from no more than 20 ring_clk cycles before byte 1 of the read frame. In
 the first 12 ring_clk cycles after a ring reset is released, a read can still
 return zero or the value from before the reset, since the cleared copies are
-refilled by the first transfer.
+refilled by the first transfer. While the core is held in reset, and for up
+to 20 ring_clk cycles after its release, a read can return the value from
+before the reset.
 
 5.4 BIST
 --------
@@ -341,13 +344,14 @@ A BIST run is requested by writing 1 to ``BIST_CONTROL`` bit 0. The bit reads
 ``BIST_STATUS`` bit 2, and the ring then clears the request bit, after which
 the acknowledge returns to 0. A write of 1 while the request bit or the
 acknowledge is set is ignored. The core starts BIST on the rising edge of its
-copy of the request, so one write starts exactly one run, and a request still
-pending at a core reset starts one run after that reset. A request that reaches
+copy of the request, so one write starts exactly one run. A request still
+pending at a core reset starts one run after that reset, also when the reset
+abandoned a run that the request had started. A request that reaches
 the core while BIST runs is acknowledged when that run ends and starts the
 next run then.
 
 While BIST runs, ``BIST_STATUS`` bit 0 is set and the stitched output is
-invalid. The partner outputs carry on. BIST ends within 5,300 core_clk cycles
+invalid. The start clears done and pass. The partner outputs carry on. BIST ends within 5,300 core_clk cycles
 of its start, with bit 0 cleared, bit 1 (done) set, bit 3 (pass) set when no
 SRAM failed, and ``BIST_FAIL`` holding one bit per failed SRAM. A failing bit
 stays set until the next BIST start or core reset. Memory contents are lost,
@@ -375,11 +379,12 @@ their last values until the next transfer completes.
 
 After ``core_rst_n`` rises, the first record accepted at the local and partner
 inputs is the one sampled at the third rising edge of ``core_clk``. The core
-takes a fresh copy of the settings within 20 ring_clk cycles, and never
-earlier than the sixth rising edge. Until then the partner outputs stay
+takes a fresh copy of the settings within 20 ring_clk cycles of its release,
+or of the ring's release when that comes later, and never earlier than the
+sixth rising edge. Until then the partner outputs stay
 invalid and records are dropped from them, and the stitched output primes
-only after that load (section 4.6). The partner outputs start with the first
-record sampled after the load. The stitched output can start with an earlier
+only after that load (section 4.6). The partner outputs start with the record
+sampled at the edge of the load. The stitched output can start with an earlier
 record accepted after the release. Which one it starts with is free, and
 every record after it leaves.
 
@@ -391,8 +396,10 @@ pending BIST request, clears the ring's copies of the core status, drops
 ``ring_out_valid`` and restarts the frame byte count. Bytes sampled while the
 ring is held in reset are dropped and not forwarded. The core keeps running
 with its last settings until the ring is released, and then takes the reset
-settings within 20 ring_clk cycles, which restarts priming since D returns to
-1. A running BIST completes.
+settings within 20 ring_clk cycles, which restarts priming when D or a lag
+changes (section 4.6). A running BIST completes. A request that has already
+reached the core, which it does within 20 ring_clk cycles of its write while
+the core runs, can still start one run.
 
 After ``ring_rst_n`` rises, the first byte accepted at the ring input is the
 one sampled at the third rising edge of ``ring_clk``.
@@ -410,7 +417,8 @@ new ones, never a mixture.
 
 ``test_mode`` bypasses the reset synchronizers, so with ``test_mode`` at 1 the
 first byte or record accepted after a reset is the one sampled at the first
-rising edge after the release. ``scan_en`` opens every
+rising edge after the release, and the first settings load after a core reset
+comes no earlier than the fourth rising edge. ``scan_en`` opens every
 clock gate and turns each register into a scan stage. Both are held at 0 in
 operation. The scan shift clock is 25 MHz on both clocks. Scan chains are
 stitched by location in the layout and never mix the two clocks.
@@ -440,6 +448,9 @@ or resource, including records that break the contract of section 3.3.
                                                 sorted
    equal addresses in one partner record        the order and the sum of those cells are free
    (contract broken)
+   empty slots between cells, or a partner      the stitched record holds the same cells and sums as for
+   record out of address order (contract        the packed, sorted record, in free order and free slots
+   broken)
    partner cells at address 0 against empty     empty local slots match nothing, so the partner cell
    local slots                                  survives unless a non-empty local cell has address 0
    more cells than ``MERGE_SLOTS``              highest addresses lost and counted in ``LOST_CELLS``

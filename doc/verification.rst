@@ -488,9 +488,8 @@ The bench leaves the following untested:
 - Whole snapshots of status. A reset meeting a counter transfer is checked
   per register (old value or zero), not across the five counters.
 - Scan shift, which stays at 0. It is covered by the scan shift simulation.
-- A core reset in test mode. The interface gives neither the accept edge nor
-  the first settings load after it, so ``test_mode`` is at 1 only in a
-  segment without a core reset and shows the bypass at the ring input alone.
+- A core reset in test mode. ``test_mode`` is at 1 only in a segment without
+  a core reset and shows the bypass at the ring input alone.
 - Status reads in the first 20 ``ring_clk`` cycles after a ring reset. Run
   outside the bench, a read whose byte 1 arrived at the fourth edge after the
   release returned the cleared copy (0) at 120 of 120 offsets, and after a

@@ -103,8 +103,10 @@ does not apply, because the block is one flat level.
   routes every signal net again. They follow from timing
   not being met before routing (run 6 routed at -1.771 ns). Closing timing
   before routing is the cure, but it changes the layout, so it is not done.
-- The bench cannot inject a memory fault, so the `BIST_FAIL` bits are never
-  seen set in simulation (verification plan, section 7).
+- The bench injects one stuck read bit in one SRAM at a time, on port B in
+  BIST mode (`test=bist_faults` sees each of the 16 `BIST_FAIL` bits set);
+  faults in the array, on the write port, between addresses or in several
+  SRAMs at once are not simulated (verification plan, section 7).
 
 ## Release
 
