@@ -369,7 +369,9 @@ before global placement. The hooks run in the order below.
    macro placement        ``floorplan.tcl``          SRAMs and halos, then ``pins.tcl``
    tapcell                ``rows.tcl``               rows cut at the halos
    power grid             ``pdn.tcl``, ``taps.tcl``  grid, then the supply pins
-   global placement       ``global_place.tcl``       scan stitching, supply pins of new cells
+   global placement       ``global_place.tcl``       read registers beside their SRAM's data pins
+                                                     (``sram_registers.tcl``), scan stitching,
+                                                     supply pins of new cells
    detailed placement     ``detail_place.tcl``       supply pins of repair buffers
    ====================== ========================== ===============================================
 
@@ -485,6 +487,15 @@ which on run 6 read 20% less capacitance than the extraction on nets of over
 capacitance raised by 12% and the fast corner with it lowered by 12%. The
 routed block is therefore repaired once more against its own extraction,
 scaled in the same way for each corner (``make eco``, ``flow/eco.tcl``).
+
+The repairs before routing read the layer values of ``flow/layer_rc.tcl``,
+the upper quartile of the slow extraction per routed micron on release
+1.0's base variant (Wimble-STCH flow runs, run 43), and the repair at global
+routing runs in passes, each ending with a fresh estimate of the whole
+block (``flow/route.tcl``, run 44). The first run of that flow from an empty
+build folder stopped in its first pass, with congestion after the
+incremental global route (run 48), so the rounds below have not yet run
+after it. They are release 1.0's, unchanged.
 
 .. table:: Repair steps
 

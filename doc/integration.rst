@@ -18,11 +18,27 @@ pin order frozen with the RTL (section 10). The ports, formats and registers
 are given in the Wimble-STCH interface specification, and the floorplan and
 grid in the Wimble-STCH floorplan and power grid description.
 
-The hand-off of release 1.0 is run 41's: run 33's routed database (rebuilt
-byte for byte by runs 36 and 39 from an empty build folder) through the
-antenna stage of section 8, then fill. The figures in these notes are run
-41's unless another run is named; run 33's figures are those of the same
-layout before the antenna stage.
+These notes describe two layouts, and each figure names the run, and so the
+layout, that gave it.
+
+- The signed-off layout is release 1.0, commit ``5104ad6``: run 33's routed
+  database (rebuilt byte for byte by runs 36 and 39 from an empty build
+  folder) through the antenna stage of section 8, then fill, signed off by
+  runs 41 and 42. Its supply taps are squares inside the outline (section
+  6.1). Every figure of runs 33 to 42 belongs to it, and its views are those
+  that run 41 wrote.
+- The head of the repository builds another layout, which is not signed
+  off. It has the supply pins at the die edge of section 6.2, the standalone
+  view SDC files of section 2 and the timing of ``scan_en`` in shift mode of
+  section 7, and its flow places and repairs differently before routing.
+  ``signoff/pending`` lists each check that this layout has not passed. Run
+  48 ran its flow from an empty build folder at commit ``305d13a`` and
+  stopped at global routing (Wimble-STCH flow runs, run 48), so it has not
+  been routed, and no hand-off views of it exist.
+
+A chip team that integrates the block now integrates release 1.0, with the
+supply taps of section 6.1. The pins of section 6.2 are those of the next
+release, and hold only once it is signed off.
 
 2. Views
 ========
@@ -52,7 +68,8 @@ The views are listed below with their source and corners.
    ``stch_typ.lib``                                     extraction, func-mode            typ_1p20V_25C
    ``stch_fast.lib``                                    constraints without driving      fast_1p32V_m40C
                                                         cells, one session a corner
-   ``stch.v``          scan- and BIST-inserted netlist  final database
+   ``stch.v``          scan- and BIST-inserted netlist, final database
+                       antenna diodes kept
    ``stch_pg.v``       the same netlist with supply     final database
                        connections, for the chip's LVS
    ``stch_slow.spef``  parasitics                       nominal extraction x 1.12        slow
@@ -60,8 +77,11 @@ The views are listed below with their source and corners.
    ``stch_fast.spef``                                   nominal extraction x 0.88        fast
    ``stch.spef``       the nominal parasitics, the      final database's extraction      typical
                        same file as ``stch_typ.spef``
-   ``stch_func.sdc``   constraints of the func mode     ``constraints/``
-   ``stch_shift.sdc``  constraints of the shift mode    ``constraints/``
+   ``stch_*_*.sdc``    standalone constraints of each   each mode's file under           slow, typical and
+                       mode (func, shift) at each       ``constraints/`` read as         fast
+                       corner (``stch_func_slow.sdc``   sign-off reads it, written back
+                       and so on), port delays numeric
+                                                        (``make views-sdc``)
    ``pin_order.txt``   north-edge pin order, slot by    ``flow/pin_order.txt``
                        slot
    ``stch_ir.rpt``     static IR drop at peak workload  final database, the sign-off     workload power at
@@ -73,6 +93,13 @@ The views are listed below with their source and corners.
                        and via of each rail against
                        the LEF DC limit, worst tap
    =================== ================================ ================================ ==================
+
+The table gives the views that the head writes. Release 1.0's views (run
+41) hold ``stch_func.sdc`` and ``stch_shift.sdc`` in place of the six
+standalone files: copies of the files under ``constraints/``, which need
+the sign-off library. Its ``stch.v`` leaves out the antenna diodes that its
+parasitics name. The standalone files are described in the Wimble-STCH
+constraints, section 10.
 
 The parasitics of each corner are scaled as the sign-off command times
 them, so a chip timed with these files sees the block as it was signed off.
@@ -185,56 +212,31 @@ scan port takes 16 ns of the 40 ns period outside the block.
 6. Supply
 =========
 
-The block's only supply pins are five a rail on TopMetal2, three on the
-south edge and one each at mid-west and mid-east. Each pin is drawn metal
-that runs at 10 um wide from the die edge to a tap over a TopMetal1 strap
-of its rail, and each is sized for 75 mA at half the technology LEF's DC
-limits. The chip feeds each pin with a TopMetal2 strap of the pin's width
-that comes from outside the outline, in line with the pin, and overlaps it
-by 5 um from the die edge. The strap crosses no metal of the other rail,
-and it must carry the pin's current within the chip's own rules. The pins
-are given below (um, block origin at the die's lower left corner).
+6.1 Release 1.0
+---------------
 
-.. table:: Supply pins, TopMetal2, um
+The supply pins of release 1.0 are five taps a rail on TopMetal2, squares
+of 10 x 10 um inside the outline over a TopMetal1 strap of their rail, three
+on the south edge and one each at mid-west and mid-east, each sized for
+75 mA at half the technology LEF's DC limits. The chip's TopMetal2 straps
+must reach every tap, and carry its current within the chip's own rules.
+The tap centres are given below (um, block origin at the die's lower left
+corner).
 
-   ====== =========== ======================================== ============
-   Rail   Pin         Rectangle, x0 y0 x1 y1                   Die edge
-   ====== =========== ======================================== ============
-   VDD    south-west  570.78  0.00    580.78   37.35           south
-   VDD    south       1726.78 0.00    1736.78  37.35           south
-   VDD    south-east  2882.78 0.00    2892.78  37.35           south
-   VDD    mid-west    0.00    877.35  36.78    887.35          west
-   VDD    mid-east    3460.78 877.35  3490.56  887.35          east
-   VSS    south-west  587.78  0.00    597.78   20.35           south
-   VSS    south       1743.78 0.00    1753.78  20.35           south
-   VSS    south-east  2899.78 0.00    2909.78  20.35           south
-   VSS    mid-west    0.00    860.35  19.78    870.35          west
-   VSS    mid-east    3443.78 860.35  3490.56  870.35          east
-   ====== =========== ======================================== ============
+.. table:: Supply taps of release 1.0, TopMetal2, um
 
-Inside the outline the chip may use TopMetal2 only on these pins. Every
-other part of the outline (0, 0) to (3,490.56, 1,757.70) is closed to the
-chip's TopMetal2, and the abstract shows it as one TopMetal2 obstruction
-that leaves 5.0 um clear around each pin and covers every other TopMetal2
-shape of the block (``flow/views/lef_supply.py``). The script stops when a
-supply pin of the abstract differs from the database's or reaches no die
-edge, or when the abstract has no TopMetal2 obstruction, and ``make
-views-lef-supply-case`` requires two of those stops. Outside the outline the
-chip's straps keep 5 um from each other where they run side by side for
-more than 50 um (TM2.bR): the VDD and VSS pins of a pair are 7 um apart, so
-straps of the pins' width in line with them meet that rule. ``make
-check-tap-access`` draws such a strap to every pin of the filled GDS and
-requires the kit's TopMetal2 rules clean and each strap on its own rail
-alone.
+   ====== ====================== ======================
+   Rail   South edge             Mid-west, mid-east
+   ====== ====================== ======================
+   VDD    (575.78, 32.35),       (31.78, 882.35),
+          (1,731.78, 32.35),     (3,465.78, 882.35)
+          (2,887.78, 32.35)
+   VSS    (592.78, 15.35),       (14.78, 865.35),
+          (1,748.78, 15.35),     (3,448.78, 865.35)
+          (2,904.78, 15.35)
+   ====== ====================== ======================
 
-The sign-off figures below are those of release 1.0, whose taps were
-squares inside the outline and were the sources of the analysis. They are
-taken again, with the sources where the chip's straps meet the pins at the
-die edge, once the layout with the pins is routed. At the floorplan the
-pins raise the estimated drop from 0.39% to 0.51% on VDD and from 0.40% to
-0.54% on VSS (floorplan document, static IR drop).
-
-The sign-off figures of the supply are given below. The peak is the
+The sign-off figures of release 1.0's supply are given below. The peak is the
 testbench's full-occupancy workload (bench ``test=workload``, func mode),
 which draws 310.4 mW at the typical corner in the sign-off run (155.1 mW in
 the SRAMs, 155.3 mW in the logic).
@@ -281,6 +283,60 @@ The reports ``stch_ir.rpt`` and ``stch_em.rpt`` name the run folder, the
 database, the parasitics and the workload power file they read, and give
 the worst points, the current of each tap and the worst tap.
 
+6.2 Next release: pins at the die edge
+--------------------------------------
+
+In the layout that the head builds, the block's only supply pins are five a rail on TopMetal2, three on the
+south edge and one each at mid-west and mid-east. Each pin is drawn metal
+that runs at 10 um wide from the die edge to a tap over a TopMetal1 strap
+of its rail, and each is sized for 75 mA at half the technology LEF's DC
+limits. The chip feeds each pin with a TopMetal2 strap of the pin's width
+that comes from outside the outline, in line with the pin, and overlaps it
+by 5 um from the die edge. The strap crosses no metal of the other rail,
+and it must carry the pin's current within the chip's own rules. The pins
+are given below (um, block origin at the die's lower left corner).
+
+.. table:: Supply pins, TopMetal2, um
+
+   ====== =========== ======================================== ============
+   Rail   Pin         Rectangle, x0 y0 x1 y1                   Die edge
+   ====== =========== ======================================== ============
+   VDD    south-west  570.78  0.00    580.78   37.35           south
+   VDD    south       1726.78 0.00    1736.78  37.35           south
+   VDD    south-east  2882.78 0.00    2892.78  37.35           south
+   VDD    mid-west    0.00    877.35  36.78    887.35          west
+   VDD    mid-east    3460.78 877.35  3490.56  887.35          east
+   VSS    south-west  587.78  0.00    597.78   20.35           south
+   VSS    south       1743.78 0.00    1753.78  20.35           south
+   VSS    south-east  2899.78 0.00    2909.78  20.35           south
+   VSS    mid-west    0.00    860.35  19.78    870.35          west
+   VSS    mid-east    3443.78 860.35  3490.56  870.35          east
+   ====== =========== ======================================== ============
+
+Inside the outline the chip may use TopMetal2 only on these pins. Every
+other part of the outline (0, 0) to (3,490.56, 1,757.70) is closed to the
+chip's TopMetal2, and the abstract shows it as one TopMetal2 obstruction
+that leaves 5.0 um clear around each pin and covers every other TopMetal2
+shape of the block (``flow/views/lef_supply.py``). The script stops when a
+supply pin of the abstract differs from the database's or reaches no die
+edge, or when the abstract has no TopMetal2 obstruction, and ``make
+views-lef-supply-case`` requires two of those stops. Outside the outline the
+chip's straps keep 5 um from each other where they run side by side for
+more than 50 um (TM2.bR): the VDD and VSS pins of a pair are 7 um apart, so
+straps of the pins' width in line with them meet that rule. ``make
+check-tap-access`` draws such a strap to every pin of the filled GDS and
+requires the kit's TopMetal2 rules clean and each strap on its own rail
+alone.
+
+The supply figures of this layout are estimates before routing. At the
+floorplan the pins raise the estimated drop at the plan's power from 0.39%
+to 0.51% on VDD and from 0.40% to 0.54% on VSS (run 46; floorplan document,
+static IR drop). The mid-west VSS pin takes 24.5% of its rail there, which
+at 1.25 times release 1.0's peak is 79 mA, 49.5% of its stub's TopMetal2
+limit against the 50% allowed (run 46). Sign-off's IR drop, the supply
+electromigration check and the tap currents are taken on the routed layout,
+which does not exist yet (run 48 stopped at global routing).
+
 7. Test
 =======
 
@@ -297,6 +353,13 @@ shift at 25 MHz. The chains are given below.
    0 to 14      ``core_clk`` ``scan_in[14:0]``, ``scan_out[14:0]``
    15           ``ring_clk`` ``scan_in[15]``, ``scan_out[15]``
    ============ ============ ======================================
+
+In the head's shift mode the sign-off command times ``scan_en`` as an input
+of both shift clocks, with ``test_mode`` held at 1, so the chip must bring
+it to the block as it brings the scan inputs, 16 ns outside the block, and
+hold it stable from 24 ns before each capture edge (Wimble-STCH
+constraints, sections 5 and 10). Release 1.0's shift mode held ``scan_en``
+at 1 and did not time it.
 
 The chains are stitched by placed location and never mix clocks. The
 ``core_clk`` chains differ in length by at most one register, a rule that

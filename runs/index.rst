@@ -15,7 +15,10 @@ ideal clocks before the clock tree. Area is the standard-cell area without
 the SRAMs. A dash marks a figure that the run did not reach. (s/o) marks a
 figure of the sign-off command, whose slow corner raises the nominal
 extraction's capacitance by 12%; the flow's own reports use it unscaled.
-The DRC count is the router's unless marked: (s/o) is the sign-off DRC,
+(x) marks the flow's extraction scaled as sign-off scales it (``make
+correlate``), and (est) the global-route estimate of ``flow/layer_rc.tcl``.
+Runs 43 and 47 judge release 1.0's flow to its base variant (commit
+``ac8fa6b``), unrepaired after routing; run 48 is the head's flow. The DRC count is the router's unless marked: (s/o) is the sign-off DRC,
 (extra) the kit's extra rules by windows, and run 37's the gates that the
 kit's antenna deck marks. The first whole sign-off run is recorded in
 ``first_signoff``, and the first that finished in ``whole_signoff`` (run
@@ -70,6 +73,12 @@ file is that of run 41's whole run.
    40 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,430
    41 closure        sign-off      +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320
    42 closure        release       +0.018 (s/o) 0 (s/o)     met (s/o)     0        0 (s/o)    30,523 1,039,320
+   43 correlation    base route    -3.666 (x)   -           -             -        -          -      -
+   44 grt_repair     global route  -0.579 (est) -           -             -        -          -      -
+   45 bist_faults    bench, faults -            -           -             -        -          -      -
+   46 supply_pins    floorplan     -            -           -             -        -          -      -
+   47 view_sdc       views, timing -3.665 (s/o) -           -0.096 (s/o)  -        -          -      -
+   48 head_flow      global route  -0.928 (est) -689.8      -             GRT-0116 -          -      -
    == ============== ============= ============ =========== ============= ======== ========== ====== ===============
 
 2. Notes on the hand-off
@@ -87,6 +96,16 @@ because the detailed router's result depends on the thread count. Commits
 step and the antenna deck target (run 37). The others change run records,
 documents, ``signoff/pending``, ``signoff.csv``, the layout picture and the
 README.
+
+Release 1.0 is commit ``5104ad6``, signed off by runs 41 and 42. The
+commits after ``ac8fa6b`` change the flow, the constraints and the sign-off
+configuration: the supply pins at the die edge, the read registers beside
+their SRAMs and the SRAM read clock lead, the estimates by layer and corner,
+the repair in passes at global routing and the timing of ``scan_en`` in
+shift mode. Runs 43 to 47 tried those changes stage by stage, and run 48,
+the first run of the head's flow from an empty build folder, stopped at
+global routing (record ``head_flow``). No layout of the head has been
+routed or signed off.
 
 The kit's main DRC rules passed with no marker in sign-off on run 11, the
 first whole sign-off run that finished (21 minutes in all), and on runs 12

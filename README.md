@@ -11,10 +11,44 @@ two-port 512 x 32 SRAMs and about 30,000 standard cells.
 
 ![Routed block](doc/stch_routed.png)
 
-The picture is the hand-off GDS of run 41 before fill, with the TopMetal
+The picture is release 1.0's hand-off GDS (run 41) before fill, with the TopMetal
 supply grid hidden (`make layout-image-final`).
 
 ## Status
+
+**The head of `main` is not signed off. Release 1.0, commit `5104ad6`, is.**
+
+The head builds another layout than release 1.0. Its supply pins are
+TopMetal2 pins drawn to the die edge, with the other rail's strap cut
+around each, and its IR drop and electromigration are fed there; its read
+registers stand beside their SRAMs and the SRAM read clocks lead them; its
+estimates before routing use layer values from the extraction
+(`flow/layer_rc.tcl`) with a 0.1 ns setup margin; its repair at global
+routing runs in passes (`flow/route.tcl`); its shift mode times `scan_en`;
+and its views hold a standalone SDC for each mode and corner. Run 48 took
+the head's flow (commit `305d13a`; later commits change documents only)
+from an empty build folder, and it **stopped in the global-route stage**:
+after the first repair pass the incremental global route ended with
+congestion (GRT-0116). So `make signoff` at the head stops there, and no
+layout of the head has been routed, extracted or signed off.
+`signoff/pending` lists every check that the head's layout has not passed,
+with its figure and run. The head's figures below come from runs 45 to 48,
+whose records in `runs/` name their commits (run 45 `e597a64` to `acaecfd`,
+run 46 `db0dbdc` to `a5f181e`, run 47 `7ecad20`, run 48 `305d13a`).
+
+| Head, item | Figure | Run |
+|---|---|---|
+| Bench, planted faults, coverage, mutants | 9 of 9 runs (`test=bist_faults` added), 3 of 3 faults caught, 706 of 706 lines and 219 of 219 branches, 29 of 30 and 19 of 20 | run 45 |
+| Gate level on the synthesized netlist (run 43's, the same RTL and synthesis) | 18 of 18 | run 45 |
+| Floorplan IR drop at the plan's power, fed at the pins | VDD 0.51%, VSS 0.54% (release 1.0's inner taps: 0.39%, 0.40%) | run 46 |
+| Tap access, the kit's TopMetal2 rules on a chip strap to each pin | 0 markers on the floorplan's GDS | run 46 |
+| View SDC against sign-off | within 0.1 ps at every mode and corner, on release 1.0's unrepaired base variant | run 47 |
+| Early sign-off on the head's placed database | sdc, constrained, exceptions passed | run 48 |
+| Setup and hold after the clock tree, placement estimate | +0.097 ns, hold met at its 0.1 ns margin | run 48 |
+| Setup at global routing, estimate | -9.20 ns before repair, -0.928 ns after the first pass, then GRT-0116 | run 48 |
+| Routed timing, DRC, LVS, IR drop, electromigration, views, project layout checks | not run: no routed layout | run 48 |
+
+### Release 1.0
 
 **Release 1.0 is signed off.** Run 41 (commit `2bea323`) rebuilt the
 hand-off from run 33's routed database through the new antenna stage and
@@ -22,11 +56,13 @@ gave **SIGNOFF PASS** (28 checks) with every project check, supply
 electromigration, the kit's extra DRC windows and the kit's antenna deck
 passing, each with its failing case failing, and exit status 0. Run 42,
 `signoff run signoff/stch.toml --release` on run 41's build at commit
-`5104ad6`, with `signoff/pending` empty, gave **SIGNOFF PASS** under the release bars (30 checks passed, the lock and the record of run 41 included). What stays open
-is listed under Open.
+`5104ad6`, with `signoff/pending` empty, gave **SIGNOFF PASS** under the
+release bars (30 checks passed, the lock and the record of run 41
+included). Its supply taps are squares inside the outline (integration
+notes, section 6.1), not the pins at the die edge that the head draws.
 
-The figures below are run 41's, from commit `2bea323`, unless a row names
-another run. Run 41 is run 33's routed database (rebuilt byte for byte by
+The figures below are release 1.0's, run 41's from commit `2bea323`, unless
+a row names another run. Run 41 is run 33's routed database (rebuilt byte for byte by
 runs 36 and 39 from an empty build folder) through the antenna stage, then
 fill, the views and every check of `make signoff`. `runs/signoff.csv` is
 run 41's record, and `runs/` holds the table of every run and a record of
@@ -77,7 +113,7 @@ bounds its effect.
 
 ### Closed
 
-The specification, interface and review documents; the full-size RTL and its
+For release 1.0: the specification, interface and review documents; the full-size RTL and its
 freeze at commit `d876bab` with the pin order of `flow/pin_order.txt`; the
 reference model and bench; constraints for both modes; the flow from
 synthesis to GDS with scan chains, clock tree, power grid, four repair
@@ -89,9 +125,27 @@ each with its failing case; the kit's extra DRC rules by windows and its
 antenna deck inside `make signoff`; and CI. Flat timing across a hierarchy
 does not apply, because the block is one flat level.
 
+At the head, besides: the interface specification's cases of section 8 and
+its reset and BIST cases; the bench run with a failing SRAM and the planted
+BIST result-path faults (run 45); the supply pins with their floorplan
+checks, access check and failing cases (run 46); the standalone view SDC
+generator with its check and failing case, and `scan_en` timed in shift
+mode (run 47). None of these is signed off on a layout of the head.
+
 ### Open
 
-- One `make signoff` from an empty build folder takes about 8 h 20 to 10 hours of
+- The head's layout is not signed off, and its flow stops in the
+  global-route stage (run 48: GRT-0116 after the first repair pass of
+  `flow/route.tcl`, setup -0.928 ns by the estimate at that point).
+  `signoff/pending` holds a row for every check that it has not passed:
+  timing, routing and antennas, DRC and LVS, IR drop, supply
+  electromigration and the tap currents, the final-netlist checks, the
+  record, and the project's own layout checks and views.
+- Supply electromigration at the pins is untried on a routed layout. The
+  mid-west VSS pin takes 24.5% of its rail at the floorplan, 49.5% of its
+  stub's TopMetal2 limit at 1.25 times release 1.0's peak against 50%, and
+  a trial on a placed copy read 47.7% at the worst pin (run 46).
+- One `make signoff` of release 1.0 from an empty build folder takes about 8 h 20 to 10 hours of
   machine time here (runs 36, 39 and 41), more than a working session, so it has not run in one piece.
   Run 39 ran it from an empty folder in three parts in one folder (cut once
   by a session's end, and stopped once after the trunk stage to take the
@@ -110,12 +164,18 @@ does not apply, because the block is one flat level.
 
 ## Release
 
+Release 1.0 is the one release, and a release after it needs the head's
+layout signed off. Release 1.0 is built from its own commit, not from the
+head: `git checkout 5104ad6` (or `ac8fa6b`, which adds only its documents),
+then `make signoff NUM_CORES=8`.
+
 Release 1.0 is commit `5104ad6`, signed off by run 42: `signoff run
 signoff/stch.toml --release` at that commit, reading run 41's build, gave
 
     SIGNOFF PASS stch: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The tag `v1.0` marks the commit that completes its documents. The
+The tag `v1.0` marks the commit that completes its documents, `ac8fa6b`,
+where the repository carries it. The
 commits from `5104ad6` to `v1.0` change only this README, the
 documents, the run records with their probes, the layout picture and one
 comment of a check's script; no file that a stage of the flow or the
@@ -155,7 +215,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make antenna-drc` | the kit's antenna deck, as shipped and in the strict form of the sign-off tool's closing notes, on the hand-off GDS (`build/antenna_drc/final/summary.txt`); `make antenna-drc-case` must fail on a gate under a long Metal1 plate |
 | `make drc-extra` | the kit's extra DRC rules, which sign-off leaves out, flat on 7 x 5 windows of the filled GDS with a 30 um halo (`build/extra_drc/final/summary.json`); `make drc-extra-case` must fail on a narrow NWell |
 | `make sram-rule-case` | the BIST run on an RTL copy with one SRAM function enable stuck at 1, which must fail the SRAM enable rule |
-| `make signoff NUM_CORES=8` | every stage to the filled GDS from a clean checkout (8 threads repeat run 15's stages exactly, and the leaf, trunk and antenna stages always run on 4), then side by side the kit's extra DRC rules and antenna deck with their failing cases, the sign-off command, the views and the project's checks (clock tree, final layout, antenna margin, scan shift, four-state, fill timing, abstract), and after the sign-off command supply electromigration and the supply reports; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff NUM_CORES=8` | at the head it stops in the global-route stage (run 48); at commit `5104ad6` it builds and checks release 1.0: every stage to the filled GDS from a clean checkout (8 threads repeat run 15's stages exactly, and the leaf, trunk and antenna stages always run on 4), then side by side the kit's extra DRC rules and antenna deck with their failing cases, the sign-off command, the views and the project's checks (clock tree, final layout, antenna margin, scan shift, four-state, fill timing, abstract), and after the sign-off command supply electromigration and the supply reports; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 ## Layout of the repository
 
