@@ -56,6 +56,19 @@ stage's 50 congestion iterations (``GLOBAL_ROUTE_ARGS``), and with an error
 on congestion. Neither the cause of the congestion nor a change to the pass
 was tried in this run.
 
+A probe then ran the global-route stage again on a copy of run 48's clock
+tree database (6 threads), with a copy of ``flow/route.tcl`` outside the
+repository whose only change was ``-allow_congestion`` on the passes'
+``global_route -end_incremental``. The incremental route again ended with
+congestion, now as a warning (GRT-0115), and the fresh estimate after the
+first pass read setup -1.030 ns (TNS -5.33 ns) and hold +0.083 ns at slow,
+and hold -0.033 ns at fast. The second pass found 31 drivers over 1 ns of
+slew near the critical paths and upsized 19, and its ``repair_timing``
+then stopped with EST-0104 (inconsistent parasitics state). So the stage
+meets two faults of the script in turn: the congestion error of the
+incremental route, and repair after upsizing by hand without the
+parasitics brought up to date. Neither is mended in the repository.
+
 3. Reading
 ==========
 

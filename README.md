@@ -136,7 +136,10 @@ mode (run 47). None of these is signed off on a layout of the head.
 
 - The head's layout is not signed off, and its flow stops in the
   global-route stage (run 48: GRT-0116 after the first repair pass of
-  `flow/route.tcl`, setup -0.928 ns by the estimate at that point).
+  `flow/route.tcl`, setup -0.928 ns by the estimate at that point). A probe
+  that allowed the congestion met a second fault in the next pass: the
+  repair after the script's own driver upsizing stops with EST-0104
+  (`runs/head_flow.rst`).
   `signoff/pending` holds a row for every check that it has not passed:
   timing, routing and antennas, DRC and LVS, IR drop, supply
   electromigration and the tap currents, the final-netlist checks, the
@@ -199,7 +202,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule, extra DRC rule and antenna deck cases; 801 s in a clean clone at commit `5104ad6` with a bare environment (PATH and PDK_ROOT only), beside runs 39, 41 and 42 |
+| `make ci` | the continuous-integration test (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, the floorplan, final-layout, scan and floorplan IR checks and the four-state reset simulation, each with its failing case, and the SRAM enable rule, extra DRC rule and antenna deck cases; 754 s in a clean clone at commit `7db544b` with a bare environment (PATH and PDK_ROOT only and an empty HOME, `.ci/run`), beside a global-route probe |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, fill and the flow's final report (variant base) |
